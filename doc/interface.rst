@@ -1,0 +1,188 @@
+Porphyry-CRE interface
+======================
+
+This document gives everything that is seen at the ports and registers of
+``porphyry``. Every valid/ready port transfers a word in each cycle in which
+both are high at the rising clock edge. Every output is driven from a register,
+and every ready output is also gated by its domain's synchronized reset. ``N``
+stands for the parameter ``N_LANES``.
+
+Ports
+-----
+
+=================== ===== ========= ========= ======================================================
+Port                Dir   Width     Clock     Description
+=================== ===== ========= ========= ======================================================
+``core_clk``        in    1                   core clock, 1.0 GHz
+``axi_clk``         in    1                   register clock, ``core_clk`` divided by 2, rising edges aligned
+``core_rst_n``      in    1                   core reset, active low, synchronized inside
+``axi_rst_n``       in    1                   register block reset, active low, synchronized inside
+``bin_valid``       in    N         core_clk  one bit per lane
+``bin_ready``       out   N         core_clk  one bit per lane, a register
+``bin_data``        in    16N       core_clk  lane *i* uses bits ``16i+15:16i``
+``res_valid``       out   1         core_clk  result available
+``res_ready``       in    1         core_clk  result taken
+``res_data``        out   32        core_clk  ``{candidate[2:0], rate[28:0]}``
+``cmt_valid``       in    1         core_clk  command offered
+``cmt_ready``       out   1         core_clk  command taken
+``cmt_data``        in    16        core_clk  command
+``s_axi_awvalid``   in    1         axi_clk   AXI4-Lite write address
+``s_axi_awready``   out   1         axi_clk
+``s_axi_awaddr``    in    12        axi_clk   byte address
+``s_axi_wvalid``    in    1         axi_clk   AXI4-Lite write data
+``s_axi_wready``    out   1         axi_clk
+``s_axi_wdata``     in    32        axi_clk
+``s_axi_wstrb``     in    4         axi_clk
+``s_axi_bvalid``    out   1         axi_clk   AXI4-Lite write response
+``s_axi_bready``    in    1         axi_clk
+``s_axi_bresp``     out   2         axi_clk   OKAY 0, SLVERR 2, DECERR 3
+``s_axi_arvalid``   in    1         axi_clk   AXI4-Lite read address
+``s_axi_arready``   out   1         axi_clk
+``s_axi_araddr``    in    12        axi_clk   byte address
+``s_axi_rvalid``    out   1         axi_clk   AXI4-Lite read data
+``s_axi_rready``    in    1         axi_clk
+``s_axi_rdata``     out   32        axi_clk
+``s_axi_rresp``     out   2         axi_clk
+``scan_en``         in    1         scan_clk  shift enable, also the clock gates' test enable
+``scan_in``         in    8         scan_clk  chain inputs
+``scan_out``        out   8         scan_clk  chain outputs, driven low until the chains are stitched
+=================== ===== ========= ========= ======================================================
+
+The bin ports are on the west edge, the result and commit ports on the east
+edge, the AXI ports and ``axi_clk`` on the north edge, and ``core_clk``, the
+resets and the scan ports on the south edge.
+
+Bin payload
+-----------
+
+======= ============= ==================================================
+Bits    Field         Meaning
+======= ============= ==================================================
+15:8    ``ctx``       context index, 0 to 255
+7       ``bin``       bin value
+6:4     ``level``     tree level of the candidate, 0 to 5
+3:1     ``candidate`` candidate number, returned with the rate
+0       ``last``      final bin of the candidate
+======= ============= ==================================================
+
+A lane accepts a bin only while it is bound or streaming, its result slot is
+empty, no copy holds it and the core is not in reset. After a lane accepts a
+``last`` bin, ``bin_ready`` is low from the next cycle until the lane is
+restored. ``bin_ready`` never depends on ``bin_valid`` in the same cycle.
+
+Result
+------
+
+``res_data`` is ``{candidate[2:0], rate[28:0]}``. The rate is the sum of the
+candidate's bin costs in fractional bits with 11 fractional bits (2048 is one
+bit), saturating at ``2^29 - 1``. Results leave in the order in which the
+lanes' ``last`` bins were accepted, lowest lane first among ``last`` bins
+accepted in the same cycle. ``res_valid`` is first high 7 cycles after the
+``last`` bin's acceptance cycle when no older result waits. It stays high with
+``res_data`` stable until ``res_ready`` is high.
+
+Command
+-------
+
+======= =========== ================================================
+Bits    Field       Meaning
+======= =========== ================================================
+15:14   ``opcode``  0 RESTORE_ENTRY, 1 RESTORE_BEST, 2 COMMIT, 3 SAVE_ENTRY
+13:11   ``level``   tree level, 0 to 5
+10:8    ``lane``    source lane of COMMIT and SAVE_ENTRY
+7:0     ``mask``    destination lanes of a restore, bit *i* for lane *i*
+======= =========== ================================================
+
+Restores ignore ``lane``, and COMMIT and SAVE_ENTRY ignore ``mask``.
+``cmt_ready`` is high while the version manager is idle and the core is not in
+reset, and is low from the cycle after an acceptance until the command has
+completed or been dropped.
+
+=========================================== =================================================
+Command                                     Outcome
+=========================================== =================================================
+level above 5                               dropped, ``ERROR.bad_command`` set
+restore with an empty mask                  dropped, ``ERROR.bad_command`` set
+restore with a mask bit at or above ``N``   dropped, ``ERROR.bad_command`` set
+COMMIT or SAVE_ENTRY, ``lane`` at or above N dropped, ``ERROR.bad_command`` set
+COMMIT or SAVE_ENTRY naming an idle lane    dropped, ``ERROR.idle_lane`` set
+any command naming a streaming lane         waits until that lane is done
+=========================================== =================================================
+
+Registers
+---------
+
+Addresses are byte addresses. Every register is 32 bits. A write to a
+read-only register is ignored and answered OKAY. Reserved bits read as zero.
+
+======== ============= ====== ========== ===================================================
+Address  Name          Access Clock      Fields
+======== ============= ====== ========== ===================================================
+0x000    ``ID``        RO     axi_clk    ``0x5052_4331``
+0x004    ``SCRATCH``   RW     axi_clk    32-bit scratch, reset 0, byte strobes honoured
+0x008    ``SLICE_QP``  RW     core_clk   ``[5:0]`` slice QP, reset 32, byte strobes honoured
+0x00C    ``STATUS``    RO     core_clk   ``[3i+2:3i]`` state of lane *i* (0 idle, 1 bound,
+                                         2 streaming, 3 draining, 4 done), ``[31]`` command
+                                         running
+0x010    ``ERROR``     W1C    core_clk   ``[0]`` bad_command, ``[1]`` idle_lane,
+                                         ``[15:8]`` level_mismatch, bit 8+i for lane *i*
+0x014    ``BINS``      RO     core_clk   bins accepted over all lanes, wraps at 2^32
+0x018    ``COMMANDS``  RO     core_clk   commands completed (dropped ones not counted), wraps
+0x400    ``INIT[w]``   WO     core_clk   init word *w* = (address - 0x400) / 4, for w = 0 to 127
+======== ============= ====== ========== ===================================================
+
+An ``INIT`` write carries the init values of the word's two contexts:
+``[5:0]`` init value and ``[11:8]`` shift index of the even context, ``[21:16]``
+init value and ``[27:24]`` shift index of the odd context. It writes word *w* of
+``entry[0]`` from the current ``SLICE_QP`` and invalidates ``entry[0]``'s base
+tag. It must carry all four byte strobes; one without them is answered SLVERR
+and changes nothing. A read of the init window returns zero with SLVERR.
+
+An access to any other address is answered DECERR and changes nothing. The
+register block serves one access at a time. When a write and a read address
+arrive in the same cycle, the write is served first.
+
+Where requests meet
+-------------------
+
+================================================ ===========================================================
+Requests                                         Outcome
+================================================ ===========================================================
+a command and a bin on one lane in one cycle     the bin is taken; the command holds the lane from the next
+                                                 cycle, sees it streaming, releases it and waits until the
+                                                 candidate has drained
+init write while a command copies                the init write waits until the command completes, and its
+                                                 AXI response waits with it
+init write and command waiting together          the init write goes first
+a restore and a commit of one store              commands run one at a time in port order
+two lanes' ``last`` bins in one cycle            the lower lane's result leaves first
+``res_ready`` low                                results wait in their slots, in order; a lane whose slot
+                                                 is full refuses bins
+a write and a read address in one cycle          the write is served first
+================================================ ===========================================================
+
+Resets
+------
+
+Both clocks must run while either reset is asserted. A reset is taken at a
+clock edge two to three cycles after the raw input changes, and releases the
+same way.
+
+========================= ====================================================================
+Event                     Outcome at the ports
+========================= ====================================================================
+``core_rst_n`` low alone  ``bin_ready``, ``res_valid`` and ``cmt_ready`` are low from the cycle
+                          before the core's reset edge until after release. Bins in the lanes
+                          and results not yet taken are lost, every lane becomes idle, and the
+                          core-side registers return to their reset values. The AXI side holds
+                          ``s_axi_awready`` and ``s_axi_arready`` low for core-side addresses,
+                          answers ``ID`` and ``SCRATCH`` normally, and answers an access that
+                          was passed to the core and not yet answered with SLVERR.
+``axi_rst_n`` low alone   every AXI ready and valid output is low, ``SCRATCH`` returns to 0,
+                          and an access in progress is dropped without a response. A request
+                          already taken by the core completes there. Lanes, commands and
+                          results go on.
+========================= ====================================================================
+
+After either reset ends, the first access or offer in the first cycle after
+release is served normally once its ready output is high.

@@ -1,0 +1,464 @@
+Porphyry-CRE specification
+==========================
+
+Porphyry-CRE estimates the CABAC rate of the candidates that a VVC encoder's
+multi-type-tree search evaluates. Each update lane holds one candidate's
+context set, applies the standard two-window probability update to every
+context-coded bin, prices the bin from a cost table and adds the cost to the
+candidate's rate. A version manager keeps, for each of six tree levels, the
+context state at entry to the node and the state of the best candidate so far,
+and copies words between the lanes and these level stores when the search
+moves through the tree.
+
+The block is one flat level, ``porphyry``, built on ASAP7 at 1.0 GHz. The
+ports, the bin and command formats and the registers are listed in
+:doc:`interface`. This document describes the behaviour behind them and
+derives the sizes and margins of the implementation.
+
+Units
+-----
+
+============================ ==================== ===============================================
+Unit                         Module               Contents
+============================ ==================== ===============================================
+Bin intake (one per lane)    ``bin_intake``       capture register, registered ``bin_ready``
+Update lane (``N_LANES``)    ``update_lane``      pipeline, forward register, write history,
+                                                  combining word, cost table, rate accumulator,
+                                                  dirty bits, one ``fakeregfile_128x64``
+Version manager              ``version_manager``  command decoder, copy engine, store dirty bits,
+                                                  base tags, twelve ``fakeram7_128x64``
+Context initializer          ``context_init``     initial estimators from slice QP
+Register block               ``axi_regs``         AXI4-Lite slave on ``axi_clk``, core-side
+                                                  registers and the request bridge
+Result merge                 ``result_merge``     age order of the lanes' result slots
+============================ ==================== ===============================================
+
+``N_LANES`` is a parameter of the top from 4 to 8. It was chosen at the first
+synthesis to bring the design nearest 50,000 instances, and the value in
+force is recorded in ``runs/``. SRAMs, clock gates and reset synchronizers are
+instantiated only through the wrappers ``sram_regfile``, ``sram_store``,
+``clock_gate`` and ``reset_sync``.
+
+Normal operation
+----------------
+
+A search node at level *d* starts with ``RESTORE_ENTRY d`` to the lanes that
+will price its candidates. Each restored lane is bound to level *d* and holds
+``entry[d]``. The binarizer then streams each candidate's context-coded bins
+into its lane, one bin per cycle, and marks the candidate's final bin with
+``last``. The lane returns ``{candidate, rate}`` on the result port a fixed
+number of cycles after ``last``. The RDO controller compares the rates, and
+sends ``COMMIT d`` naming the winning lane, which copies the winner's context
+set into ``best[d]``.
+
+Before the search descends into a child node, ``SAVE_ENTRY d+1`` copies the
+context set that the child starts from into ``entry[d+1]``. When the search
+returns up a level it continues from ``RESTORE_BEST d``. At the start of a
+slice the host writes the 128 words of the init window. Each write computes
+two contexts' initial states from slice QP and writes them into
+``entry[0]``.
+
+Context state
+-------------
+
+A context is 28 bits, and two contexts share one 64-bit word. The word
+address is ``ctx[7:1]`` and ``ctx[0]`` selects the half.
+
+=========== ================ ==========================================
+Word bits   Field            Meaning
+=========== ================ ==========================================
+9:0         ``state0``       even context, 10-bit estimator (pStateIdx0)
+23:10       ``state1``       even context, 14-bit estimator (pStateIdx1)
+27:24       ``shift_index``  even context, window index (shiftIdx)
+55:28       (same layout)    odd context
+63:56                        written as zero
+=========== ================ ==========================================
+
+Update
+~~~~~~
+
+Each bin updates its context as in the VVC standard (ITU-T H.266, clause
+9.3.4.3.2.2)::
+
+  shift0 = (shift_index >> 2) + 2
+  shift1 = (shift_index & 3) + 3 + shift0
+  state0 = state0 - (state0 >> shift0) + ((1023 * bin) >> shift0)
+  state1 = state1 - (state1 >> shift1) + ((16383 * bin) >> shift1)
+
+``shift_index`` is not changed by a bin.
+
+Cost
+~~~~
+
+The combined probability of a bin of value 1 is
+``probability = (state0 << 4) + state1``, a 15-bit value in units of
+2\ :sup:`-15`, taken from the state before the bin's update. Its upper seven
+bits index the cost table::
+
+  index = probability[14:8]
+  cost  = bin ? table[index] : table[127 - index]
+  table[i] = round(2048 * -log2((i + 0.5) / 128))
+
+The table therefore holds costs in fractional bits with 11 fractional bits
+(1 bit = 2048). Its largest entry is ``table[0] = 16384`` and its smallest
+``table[127] = 12``. The generator is ``model/cost_table.py``, which also
+writes the table into the RTL package.
+
+Rate scale
+~~~~~~~~~~
+
+The rate is 29 bits. The scale of 11 fractional bits was chosen so that a
+candidate of 16,384 bins at the largest cost reaches exactly
+``16384 * 16384 = 2^28``, half the rate's range, and cannot saturate. Twelve
+fractional bits would give exactly ``2^29`` and overflow. A candidate that
+exceeds ``2^29 - 1`` saturates at that value.
+
+Initialization
+~~~~~~~~~~~~~~
+
+Each context's initial state follows the VVC standard (clause 9.3.2.2), from
+its 6-bit init value and ``SLICE_QP``::
+
+  slope  = (init_value >> 3) - 4
+  offset = (init_value & 7) * 18 + 1
+  pre    = clip(1, 127, ((slope * (qp - 16)) >> 1) + offset)
+  state0 = pre << 3
+  state1 = pre << 7
+
+The shift by one is arithmetic. ``qp`` is ``SLICE_QP``, from 0 to 63.
+
+Update lane
+-----------
+
+Pipeline
+~~~~~~~~
+
+Cycle 0 is the cycle in which a bin is accepted (``bin_valid && bin_ready``).
+Once accepted, a bin always completes in fixed cycles, so the only flow control
+is at acceptance.
+
+===== ======== ========================================================================
+Cycle Stage    Work
+===== ======== ========================================================================
+0     accept   ``bin_intake`` captures the 16-bit payload
+1     read     word address to the regfile read port, hazard compare against stages 2 to 4
+2     data     read data arrives, half selected, bypass from stage 4, the combining word
+               and the last flushed word
+3     update   forward select, update into the forward register, probability of the
+               pre-update state
+4     write    ``store_we``, merge into the combining word or flush, dirty bit, cost lookup
+5     price    cost added to the rate; a ``last`` bin's sum enters the result slot
+===== ======== ========================================================================
+
+The update loop closes in one cycle from the forward register back to the
+forward register. A bin at distance 1 on the same context (accepted in the
+cycle after its source) takes the forward register (``fwd_sel``). A bin at
+distance 2 takes its source's update from stage 4 in its own stage 2. Any bin
+whose context half is held in the combining word takes it from there, and a
+bin whose word was flushed to the regfile at the same edge as its own read
+takes it from the flush register. Every bypass is qualified by the source's
+``store_we``, so that an update that is not stored is never forwarded. The
+forward select and the store write enable are single named nets in each lane
+(``fwd_sel``, ``store_we``) that survive synthesis.
+
+No sequence of bins ever stalls a lane. The regfile read returns the old word
+when it is read and written at the same edge.
+
+Write combining
+~~~~~~~~~~~~~~~
+
+Each lane holds one combining word: a word address, 56 bits of data and a
+valid bit for each half. A stored update (``store_we``) into the combining
+word's address merges into it. A stored update into any other word flushes the
+combining word to the regfile with the mask of its valid halves and starts a
+new combining word. A cycle in which stage 4 stores no update flushes a valid
+combining word, so a lane's last write reaches the regfile two cycles after the
+bin leaves stage 4 at the latest. A run of bins on one word therefore writes
+the regfile once.
+
+Because a write can wait in the combining word for many cycles, the array is
+current only for words that are not in the combining word. The stage-2 select
+therefore takes, in priority order:
+
+1. the stage-4 bin's update, if it is the same context and ``store_we`` is set;
+2. the combining word's half, if its address and half match and the half is valid;
+3. the flush register's half, if the word was written at the edge of this bin's read;
+4. the regfile read data.
+
+The stage-3 forward select takes precedence over all four.
+
+Read skip
+~~~~~~~~~
+
+The regfile read is skipped (``read_enable`` low, so the read clock is gated)
+when the stage-2 select will not use the read data: when the bin's context
+matches the bin in stage 2, 3 or 4 (distances 1 to 3), or its half is valid in
+the combining word. A source in stage 4 is in the combining word by the bin's
+stage 2, and a combining word that is flushed at the bin's read edge is in the
+flush register. The read enable is a single named net (``read_enable``), so
+that the freeze ECO can force the read (see `ECO readiness`_).
+
+Lane states
+~~~~~~~~~~~
+
+========== ==================================================================
+State      Meaning
+========== ==================================================================
+idle       after a core reset, no context set
+bound      restored, waiting for the first bin of a candidate
+streaming  from the first accepted bin until ``last`` is accepted
+draining   from the edge that accepts ``last`` until the result slot is filled
+           and the combining word is flushed
+done       candidate priced, result slot written
+========== ==================================================================
+
+A lane accepts bins only while bound or streaming. ``bin_ready`` is a register,
+and its next value is high only if all of these hold after the current edge:
+
+* the lane is bound or streaming, counting a ``last`` bin accepted in the
+  current cycle (which moves the lane to draining);
+* the version manager does not hold the lane;
+* the lane's result slot is empty;
+* the core is not in reset and will not enter reset at the next edge.
+
+A bin whose level differs from the level that its lane was restored to sets
+the lane's bit in ``ERROR.level_mismatch``, and is still processed.
+
+Rate and result slot
+~~~~~~~~~~~~~~~~~~~~
+
+The rate accumulator is cleared when the lane is restored and when a ``last``
+bin's sum enters the result slot. Each bin's cost is added in stage 5. A
+``last`` bin's sum, with the bin's candidate field, enters the lane's result
+slot at the end of cycle 5, and the lane becomes done once its combining word
+is empty.
+
+Result order
+~~~~~~~~~~~~
+
+``result_merge`` keeps an age order over the result slots. Results leave in the
+order in which their lanes' ``last`` bins were accepted, lowest lane first among
+bins accepted in the same cycle. The output register holds one result, and
+``res_valid`` is first seen in cycle 7 when no older result waits.
+
+Version manager
+---------------
+
+Commands
+~~~~~~~~
+
+The commit port takes one command at a time. ``cmt_ready`` is low from the
+cycle after a command is accepted until the command has completed, so each
+command completes before the next starts.
+
+=================== =================================================================
+Command             Effect
+=================== =================================================================
+``RESTORE_ENTRY``   every lane in the mask gets ``entry[level]``, is bound to
+                    ``level`` and clears its rate
+``RESTORE_BEST``    every lane in the mask gets ``best[level]``, is bound to
+                    ``level`` and clears its rate
+``COMMIT``          ``best[level]`` gets the named lane's working set
+``SAVE_ENTRY``      ``entry[level]`` gets the named lane's working set
+=================== =================================================================
+
+A command with a level above 5, a restore with an empty mask or a mask bit for
+an absent lane, or a COMMIT or SAVE_ENTRY naming an absent lane, is malformed.
+It is dropped and sets ``ERROR.bad_command``. A COMMIT or SAVE_ENTRY naming an
+idle lane is dropped and sets ``ERROR.idle_lane``.
+
+Restores take idle, bound or done lanes. COMMIT and SAVE_ENTRY take bound or
+done lanes. A command waits while any lane it names is streaming or draining.
+Restores leave the lanes bound. COMMIT and SAVE_ENTRY leave the lane's state as
+it was.
+
+Holding a lane
+~~~~~~~~~~~~~~
+
+Before a copy uses a lane's regfile, the version manager holds the lane, which
+drops its ``bin_ready`` from the next cycle. Because ``bin_ready`` is a
+register, the lane may still accept a first bin in the cycle in which the hold
+is raised. The version manager therefore checks the lane states one cycle after
+raising the hold. If any named lane has become streaming, it releases every
+hold and waits again. The bin wins, and the command runs after that candidate
+has drained.
+
+Base tags and dirty bits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane and every store (an *object*) keeps 128 dirty bits and a base tag.
+The tag is either invalid or names a root object. A valid tag states that the
+object equals the root's contents at the moment the root was made, outside the
+object's own dirty words. Roots are made only by a full copy, and making a root
+at an object invalidates every other object's tag that names it, so that all
+valid tags naming one root always describe the same contents.
+
+A copy from source *S* to destinations *D*:
+
+1. is a full copy if *S*'s tag is invalid or any destination's tag differs from
+   *S*'s, and a dirty copy otherwise;
+2. moves all 128 words if full, otherwise the union of *S*'s dirty words and of
+   every destination's dirty words;
+3. after a full copy, makes *S* a root: every tag naming *S* outside the copy is
+   invalidated, *S* and every destination get the tag *S* and no dirty words;
+4. after a dirty copy, gives every destination *S*'s tag and *S*'s dirty bits.
+
+A stored update of a lane's word sets that word's dirty bit. A core reset
+invalidates every tag and clears every dirty bit. An init write to ``entry[0]``
+invalidates ``entry[0]``'s tag, so the next copy from it is a full copy. This
+replaces the plan's generation counters: a root is never named twice for
+different contents, so no generation is needed, and a store that is overwritten
+keeps its tag consistent by taking its source's tag and dirty bits (step 4).
+Without step 4, a later dirty copy between objects with the same tag would
+miss the words that the overwrite changed.
+
+These rules are checked by the version-command model in ``model/``.
+
+Copy engine
+~~~~~~~~~~~
+
+The copy bus is one 56-bit path in each direction with a register stage in the
+spine. Store read data passes a 12-to-1 multiplexer to the lanes, and lane read
+data an ``N_LANES``-to-1 multiplexer to the stores. Bits 63:56 are written as
+zero. A restore to several lanes reads each source word once and writes it to
+all of them.
+
+The engine takes the words to move from a 128-bit mask, lowest word first, and
+starts one word every other cycle, so every macro port is clocked at most every
+other cycle. A full copy takes 256 cycles plus a few cycles of start and finish.
+A dirty copy takes two cycles for each word moved.
+
+Init writes
+~~~~~~~~~~~
+
+Each write to the init window is passed to the version manager, which writes
+one word of ``entry[0]`` from ``context_init``. Init writes wait while a command
+is running, and when an init write and a command are both waiting, the init
+write goes first. The AXI write response is sent once the word is written.
+
+Register block and clock crossing
+---------------------------------
+
+``axi_clk`` is ``core_clk`` divided by 2 with aligned rising edges, so all
+paths between the domains are timed as synchronous and no synchronizer carries
+data. ``ID`` and ``SCRATCH`` are held on ``axi_clk``. Every other register lives
+on ``core_clk``, so that sticky errors and counters see every core cycle.
+
+An AXI access to a core-side register is passed over a four-phase request. The
+AXI side raises ``request`` with its address and data and holds it. The core
+takes a request only on a rising edge of ``request`` that it sees while not in
+reset, performs it once, and raises ``acknowledge`` with any read data. The AXI
+side then answers on the AXI bus and drops ``request``, and the core drops
+``acknowledge``. Every signal is a register held for at least one full axi
+cycle, so neither side misses the other.
+
+The core's edge detector resets to "request seen", so a request that was
+already high when a core reset ended is never taken again. The core also tells
+the AXI side that it is in reset (held at least two core cycles), and the AXI
+side answers a request that is cut off by a core reset with SLVERR. Its effect
+may or may not have taken place. An AXI reset alone drops ``request``, which is
+never a rising edge, so it creates no request.
+
+Clocks, resets and modes
+------------------------
+
+========== =================================== ======= ========
+Clock      Source                              Period  Mode
+========== =================================== ======= ========
+core_clk   port ``core_clk``                   1.0 ns  func
+axi_clk    port ``axi_clk``, core_clk / 2       2.0 ns  func
+scan_clk   ports ``core_clk`` and ``axi_clk``  10 ns   shift
+========== =================================== ======= ========
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock, with 5%
+derates early and late, and 10% on the macros, whose views are typical only.
+
+ASAP7 has no scan flop with a reset pin, so every flop has a synchronous reset.
+Each ``reset_sync`` samples its raw reset through two flops and a third that
+drives the domain, so assertion and release both reach the domain on a clock
+edge, and the clocks must run during reset. The second stage (``reset_next``)
+is one cycle ahead of the domain reset, and every ready output is gated by
+both, so that it is low in the cycle before the edge that clears the logic
+behind it.
+
+A core reset alone flushes the lanes, makes them idle, invalidates every tag,
+empties the result slots and the merge, resets the core-side registers, and
+holds ``bin_ready``, ``res_valid`` and ``cmt_ready`` low. Memory contents are
+kept. While the core is in reset, ``axi_regs`` holds ``s_axi_awready`` and
+``s_axi_arready`` low for addresses that reach the core. An AXI reset alone
+returns ``ID`` and ``SCRATCH`` logic to its defaults, holds the AXI ready and
+valid outputs low and drops any request, while the lanes keep streaming.
+
+The modes are ``func`` and ``shift``. Every flop is a scan flop (``SDFH``), in
+8 chains stitched by location, none crossing between the two clock trees.
+Register and macro clock gates take ``scan_en`` as their test enable.
+
+Memories and power
+------------------
+
+The Liberty views charge 1.345 pJ on each edge of each macro clock pin, so a
+port clocked every cycle draws 2.69 mW at 1 GHz. Each macro clock pin has its
+own clock gate (``clock_gate`` inside ``sram_regfile`` and ``sram_store``),
+enabled only in cycles that access the port. Read skip, write combining and
+the copy engine's pacing reduce the accesses. On an all-distinct-context stream
+a lane reads and writes every cycle, about 5.4 mW against the 3.0 mW budget,
+which the Liberty makes unreachable. The project reports each macro's power on
+the workload and on that stream against its budget.
+
+Both macro views are typical-only and the kit ships no usable behavioural
+model, so ``rtl/models/`` holds the project's own, written from the LEF and
+Liberty (synchronous read, read data 218 ps after the clock at the typical
+corner). Every figure that depends on them is an estimate.
+
+ECO readiness
+-------------
+
+The customer's context-group freeze adds a 4-bit group and an enable to the
+core-side registers, written through the existing request path, so the ECO adds
+no path between the clocks. In each lane it adds:
+
+* a compare of the stage-1 bin's ``ctx[7:4]`` (net ``read_ctx``) with the
+  group, which forces ``read_enable`` on a match and is registered as the
+  bin's frozen flag;
+* a two-input gate on ``store_we`` and one on ``fwd_sel``, both fed by the
+  registered frozen flag.
+
+A frozen bin therefore reads the regfile, is priced from the unchanged state,
+and neither stores nor forwards its update. Since a bin and its source share a
+context, and so a group, every bin after a frozen bin on the same context is
+frozen too and reads the array. The base keeps 50 ps of setup slack on the
+update loop, free sites near each lane's update logic, and writes its scan
+chain order, so that the ECO can stitch its flops into the nearest chain.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 rectangle at 56% utilization, counting standard cells
+and macros over the core. The blocks are laid out in bands from south to north,
+each band's height sized from its cell area at no more than 65% density.
+
+1. Lane band. Lanes stand side by side from west to east. Each lane's regfile
+   is at the east side of its strip in orientation N, pins facing west into the
+   lane's logic. Bin ports enter on the west edge.
+2. Spine, across the die above the lane band, with the copy bus, dirty bits,
+   command decoder and the context initializer. The result merge and the
+   commit interface are at its east end.
+3. Store band. Six columns of two ``fakeram7_128x64``, ``entry[d]`` south and
+   ``best[d]`` north, all in orientation N, with a channel on the west side of
+   each column for pin access and hold buffers.
+4. Register block, along the north edge beside the AXI ports.
+
+The floorplan script in ``flow/`` computes the outline and the band heights
+from the synthesized cell area, and places macros and pins by query. Signal
+routing uses M1 to M7. The power grid is M1 and M2 rails, M8 and M9 straps and
+via stacks at each crossing.
+
+Verification
+------------
+
+The reference model (``model/porphyry_model.py``) takes bins, commands and init
+writes and gives rates, results and store contents. It generates the bench's
+vectors into ``tests/cases/``. The self-checking testbench in ``tb/`` is written
+from this document and :doc:`interface`, reads those vectors, and ends each run
+with ``BENCH PASS``. Two Murphi models (``make model``) check the version
+commands and one lane's pipeline.

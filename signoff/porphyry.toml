@@ -1,0 +1,49 @@
+# Porphyry-CRE sign-off configuration
+
+include = "signoff/porphyry.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/porphyry/results/asap7/porphyry/base/1_2_yosys.v"
+odb = "build/porphyry/results/asap7/porphyry/base/6_final.odb"
+gds = "build/porphyry/results/asap7/porphyry/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# shift-mode port budgets, 40% of the scan_clk period each way
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# macros, with the project's own behavioural models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+# scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the eight chains are stitched by the flow after placement"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "raw resets from outside, sampled by each domain's reset synchronizer"
