@@ -9,24 +9,48 @@
     "rtl/cost_table.sv",
     "rtl/bin_intake.sv",
     "rtl/update_lane.sv",
+    "rtl/copy_engine.sv",
     "rtl/version_manager.sv",
     "rtl/context_init.sv",
+    "rtl/axi_core_regs.sv",
     "rtl/axi_regs.sv",
     "rtl/result_merge.sv",
     "rtl/porphyry.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "porphyry_tb",
-    "files": ["tb/porphyry_tb.sv"],
+    "files": [
+      "tb/porphyry_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -45,9 +69,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/porphyry_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_lane_bins_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_bins_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -3,8 +3,9 @@ Porphyry-CRE interface
 
 This document gives everything that is seen at the ports and registers of
 ``porphyry``. Every valid/ready port transfers a word in each cycle in which
-both are high at the rising clock edge. Every output is driven from a register,
-and every ready output is also gated by its domain's synchronized reset. ``N``
+both are high at the rising clock edge. Every output is driven from a register.
+Ready and valid outputs are that register ANDed with their domain's
+synchronized reset stages. ``N``
 stands for the parameter ``N_LANES``.
 
 Ports
@@ -122,8 +123,8 @@ Address  Name          Access Clock      Fields
 0x004    ``SCRATCH``   RW     axi_clk    32-bit scratch, reset 0, byte strobes honoured
 0x008    ``SLICE_QP``  RW     core_clk   ``[5:0]`` slice QP, reset 32, byte strobes honoured
 0x00C    ``STATUS``    RO     core_clk   ``[3i+2:3i]`` state of lane *i* (0 idle, 1 bound,
-                                         2 streaming, 3 draining, 4 done), ``[31]`` command
-                                         running
+                                         2 streaming, 3 draining, 4 done), ``[31]`` a command
+                                         is accepted and not yet completed or dropped
 0x010    ``ERROR``     W1C    core_clk   ``[0]`` bad_command, ``[1]`` idle_lane,
                                          ``[15:8]`` level_mismatch, bit 8+i for lane *i*
 0x014    ``BINS``      RO     core_clk   bins accepted over all lanes, wraps at 2^32
@@ -138,9 +139,17 @@ init value and ``[27:24]`` shift index of the odd context. It writes word *w* of
 tag. It must carry all four byte strobes; one without them is answered SLVERR
 and changes nothing. A read of the init window returns zero with SLVERR.
 
-An access to any other address is answered DECERR and changes nothing. The
-register block serves one access at a time. When a write and a read address
-arrive in the same cycle, the write is served first.
+``ERROR`` bits are cleared by writing 1, byte strobes honoured. An error event
+in the same cycle as its clear wins, so the bit stays set. A command that is
+both malformed and names an idle lane sets only ``bad_command``. Address bits
+1:0 are ignored.
+
+An access to any other address is answered DECERR and changes nothing. Every
+read answered SLVERR or DECERR returns zero data. The
+register block serves one access at a time. ``s_axi_awready`` and
+``s_axi_wready`` rise together, one cycle after both valids are seen. While
+``s_axi_awvalid`` is high, a read waits, so a write and a read address in the
+same cycle are served write first.
 
 Where requests meet
 -------------------
@@ -174,10 +183,12 @@ Event                     Outcome at the ports
 ``core_rst_n`` low alone  ``bin_ready``, ``res_valid`` and ``cmt_ready`` are low from the cycle
                           before the core's reset edge until after release. Bins in the lanes
                           and results not yet taken are lost, every lane becomes idle, and the
-                          core-side registers return to their reset values. The AXI side holds
-                          ``s_axi_awready`` and ``s_axi_arready`` low for core-side addresses,
-                          answers ``ID`` and ``SCRATCH`` normally, and answers an access that
-                          was passed to the core and not yet answered with SLVERR.
+                          core-side registers return to their reset values. From one axi cycle
+                          after the core's reset edge, the AXI side holds ``s_axi_awready`` and
+                          ``s_axi_arready`` low for core-side addresses (0x008 to 0x018 and
+                          the init window). It answers ``ID`` and ``SCRATCH`` normally, and
+                          answers with SLVERR an access that was passed to the core and not
+                          yet answered, or taken in that first axi cycle.
 ``axi_rst_n`` low alone   every AXI ready and valid output is low, ``SCRATCH`` returns to 0,
                           and an access in progress is dropped without a response. A request
                           already taken by the core completes there. Lanes, commands and

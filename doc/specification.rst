@@ -102,7 +102,7 @@ bits index the cost table::
 The table therefore holds costs in fractional bits with 11 fractional bits
 (1 bit = 2048). Its largest entry is ``table[0] = 16384`` and its smallest
 ``table[127] = 12``. The generator is ``model/cost_table.py``, which also
-writes the table into the RTL package.
+writes the RTL ROM ``rtl/cost_table.sv``.
 
 Rate scale
 ~~~~~~~~~~
@@ -332,9 +332,17 @@ Init writes
 ~~~~~~~~~~~
 
 Each write to the init window is passed to the version manager, which writes
-one word of ``entry[0]`` from ``context_init``. Init writes wait while a command
-is running, and when an init write and a command are both waiting, the init
-write goes first. The AXI write response is sent once the word is written.
+one word of ``entry[0]`` from ``context_init``. An init write is served between
+commands, and also while a command is still waiting for its lanes to stop
+streaming. Once a command has raised its holds, init writes wait until it
+completes. When an init write and a command are both waiting, the init write
+goes first. The AXI write response is sent once the word is written.
+
+An init write invalidates only ``entry[0]``'s own tag. Other tags that name
+``entry[0]`` as their root stay valid, because they describe the contents at
+the time the root was made, and they are invalidated when the next full copy
+from ``entry[0]`` makes it a root again. A dirty copy with no word to move still
+completes, and a restore still binds its lanes.
 
 Register block and clock crossing
 ---------------------------------
@@ -353,10 +361,17 @@ side then answers on the AXI bus and drops ``request``, and the core drops
 cycle, so neither side misses the other.
 
 The core's edge detector resets to "request seen", so a request that was
-already high when a core reset ended is never taken again. The core also tells
+already high when a core reset ended is never taken again. A request that the
+AXI side withdraws (by an AXI reset) while the core performs it still completes
+in the core, without an acknowledge, so a later request never receives its
+answer. The core also tells
 the AXI side that it is in reset (held at least two core cycles), and the AXI
 side answers a request that is cut off by a core reset with SLVERR. Its effect
-may or may not have taken place. An AXI reset alone drops ``request``, which is
+may or may not have taken place. The AXI side gates its ready outputs with a
+copy of the in-reset flag registered on ``axi_clk``, to keep the output path
+short, so a ready can stay high for one axi cycle after a core reset starts.
+An access taken in that cycle is answered SLVERR, because the request checks
+the flag itself. An AXI reset alone drops ``request``, which is
 never a rising edge, so it creates no request.
 
 Clocks, resets and modes
@@ -452,6 +467,55 @@ The floorplan script in ``flow/`` computes the outline and the band heights
 from the synthesized cell area, and places macros and pins by query. Signal
 routing uses M1 to M7. The power grid is M1 and M2 rails, M8 and M9 straps and
 via stacks at each crossing.
+
+Power grid
+----------
+
+The grid is made of M1 and M2 rails on every row, vertical M9 straps over
+the whole core and horizontal M8 straps over the macros. A via stack joins the
+rails to M9 wherever a strap crosses a rail, so M3 to M7 carry only the
+landings of these stacks. The M9 straps are the block's supply pins. Each
+macro's M4 supply pins meet the M9 straps above them through stacks of their
+own. M8 is kept off the cell rows because a horizontal M8 strap lies over the
+rails of its rows and blocks their stacks to M9 along the whole row.
+
+The strap pitch follows from the static drop limit of 2% of the 0.70 V typical
+supply, which is 14 mV on each net. The cell rows are assumed to draw
+4 W/mm\ :sup:`2`, about twice the block's mean once the macros are counted, so
+the current density is 5.7 A/mm\ :sup:`2`. Each VDD rail pair serves a strip of
+two half rows, 0.54 um tall, and carries *i* = 3.1 uA/um. The M1 and M2 rails
+in parallel give *r* = 27.9 ohm/um (70.4 and 46.2 ohm/um in the platform's
+RC). A via stack from M2 to M9 with single cuts in V2 and V3 is taken at
+*R*\ :sub:`stack` = 81 ohm. A rail fed at both ends by straps at pitch *P*
+then drops
+
+.. math::
+
+   \Delta V = i \left( \frac{r P^2}{8} + R_\mathrm{stack} P \right)
+
+and the 14 mV limit gives *P* = 26 um at most.
+
+The regfiles set a tighter pitch. Their M4 supply pins are 8.26 um long, and a
+strap of each net must lie fully over them wherever the macro stands, so the
+pitch plus the strap width must not exceed 8.26 um. The straps are therefore
+0.4 um wide at a pitch of 7.2 um, which leaves the rails at 2.4 mV (0.34%).
+A regfile at its full-load figure of 6.3 mW draws 9 mA through 44 stacks
+under one strap, about 0.35 ohm, and its M4 stripes add about 4 mV, so it sees
+about 7 mV (1.0%).
+
+================ ========= ========= ==========================================
+Layer            Width     Pitch     Role
+================ ========= ========= ==========================================
+M1, M2           0.018 um  0.54 um   rails on the row boundaries
+M8               0.4 um    4.8 um    horizontal straps over the macros only
+M9               0.4 um    7.2 um    vertical straps, supply pins, macro reach
+================ ========= ========= ==========================================
+
+The stacks above V5 are spread to a cut pitch of 0.114 um, because the vias
+that the grid generator places by default break the V6 and V8 spacing rules.
+Note that the drop figures rest on an assumed power density and on the
+typical-only macro views, so they are estimates until the power run replaces
+them.
 
 Verification
 ------------
