@@ -64,7 +64,8 @@
       "+test=init_during_copy",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=random"
+      "+test=random",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1154 @@
+// Porphyry top-level testbench
+
+module porphyry_tb;
+
+  localparam int N_LANES = 6;
+  localparam int INITIAL_RESET_CYCLES = 16;
+  localparam int LINE_TIMEOUT = 300000;
+  localparam int CYCLE_LIMIT = 1000000;
+  localparam int MISSING_RESULT_CYCLES = 1000;
+  localparam int RESULT_LATENCY = 7;
+  localparam int CORE_REFUSE_EDGE = 7;
+  localparam int TAIL_CYCLES = 16;
+  localparam logic [31:0] SLICE_QP_RESET = 32'd32;
+  localparam logic [15:0] PROBE_BIN = 16'h0000;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+  localparam logic [1:0] DECERR = 2'd3;
+
+  // A lane that took its last bin cannot be rebound before its slot fills
+  // (cycle 5) and at least one word is copied back, so bin_ready must stay
+  // low for this many cycles even while a restore of the lane is pending.
+  localparam int REBIND_CYCLES = 8;
+
+  // Case records
+  class Candidate;
+    int line;
+    int lane;
+    logic [31:0] rate;
+    logic [15:0] payloads[$];
+    int gaps[$];
+    int guard;
+    int previous_guard;
+    bit guard_is_restore;
+    int next;
+    bit started;
+    int window_cycles;
+  endclass
+
+  // Queue methods are kept inside a class because Verilator 5.046 loses
+  // pop_front on an indexed array of queues after loop unrolling.
+  class CandidateQueue;
+    Candidate items[$];
+
+    function void put(Candidate item);
+      items.push_back(item);
+    endfunction
+
+    function Candidate take();
+      return items.pop_front();
+    endfunction
+
+    function Candidate peek();
+      return items[0];
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  class Command;
+    int line;
+    int order;
+    logic [15:0] data;
+    logic [N_LANES-1:0] names;
+    bit restore;
+    int cand_guard[N_LANES];
+  endclass
+
+  class Access;
+    int line;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    logic [1:0] response;
+    bit core_cut;
+    bit unchecked;
+    bit address_done;
+    bit data_done;
+  endclass
+
+  class Expected;
+    int line;
+    int lane;
+    int cycle;
+    logic [31:0] rate;
+  endclass
+
+  // Clocks
+  real period_ns = 1.0;
+  logic core_clk = 1'b0;
+  logic axi_clk = 1'b0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    $display("porphyry_tb: core_clk period %0.3f ns", period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      {core_clk, axi_clk} = {1'b1, ~axi_clk};
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Design under test
+  logic core_rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic [N_LANES-1:0] bin_valid = '0;
+  logic [N_LANES-1:0] bin_ready;
+  logic [16*N_LANES-1:0] bin_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b1;
+  logic [31:0] res_data;
+  logic cmt_valid = 1'b0;
+  logic cmt_ready;
+  logic [15:0] cmt_data = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  porphyry dut (.*);
+
+  // Run state
+  string test_name = "";
+  string lines[$];
+  string words[$];
+  int next_line = 0;
+  int cycle = 0;
+  bit failed = 1'b0;
+  bit final_sync = 1'b0;
+  bit finishing = 1'b0;
+  int tail_left = 0;
+
+  // Dispatcher waits
+  bit sync_waiting = 1'b0;
+  int sync_line = 0;
+  int line_wait = 0;
+  int idle_left = 0;
+  int core_reset_left = INITIAL_RESET_CYCLES;
+  int axi_reset_left = INITIAL_RESET_CYCLES;
+  bit first_reset = 1'b1;
+
+  // Lanes
+  CandidateQueue lane_queue[N_LANES];
+  Candidate current[N_LANES];
+  bit lane_busy[N_LANES];
+  int gap_left[N_LANES];
+  bit offer_probe[N_LANES];
+  bit bin_taken[N_LANES];
+  int cand_issued[N_LANES];
+  int cand_finished[N_LANES];
+  bit bound[N_LANES];
+  bit restoring[N_LANES];
+  bit idle_known[N_LANES];
+  int last_cycle[N_LANES];
+  longint window_bins[N_LANES];
+  longint window_cycles[N_LANES];
+
+  // Commands
+  Command command_queue[$];
+  Command command_offer = null;
+  Command command_active = null;
+  bit command_offered = 1'b0;
+  bit command_running = 1'b0;
+  bit command_taken = 1'b0;
+  int command_accept_cycle = 0;
+  int command_issued = 0;
+  int command_completed = 0;
+  int last_naming[N_LANES];
+  int previous_naming[N_LANES];
+  bit last_restore[N_LANES];
+
+  // AXI master
+  Access axi_queue[$];
+  Access access = null;
+  bit access_open = 1'b0;
+  int inject_kind = 0;
+
+  // Results
+  Expected expected[$];
+  int latency_target = -1;
+  bit held_result_valid = 1'b0;
+  logic [31:0] held_result = '0;
+  int result_quiet = 0;
+  int hold_left = 0;
+
+  // Reset tracking
+  bit core_reset_mode = 1'b0;
+  bit probe_after = 1'b0;
+  bit axi_reset_mode = 1'b0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int axi_low_edges = 0;
+  int axi_high_edges = 0;
+  bit core_window = 1'b0;
+  bit core_deep_window = 1'b0;
+  bit axi_window = 1'b0;
+  bit core_live = 1'b0;
+  bit axi_live = 1'b0;
+  string reset_kind = "";
+  int reset_line = 0;
+  int reset_assert_cycle = 0;
+  int reset_release_cycle = 0;
+  bit reset_pending = 1'b0;
+  bit offer_before = 1'b0;
+  bit offer_after = 1'b0;
+  bit access_after = 1'b0;
+  bit access_sampled = 1'b0;
+  int reset_bins = 0;
+  int core_resets = 0;
+  int core_resets_exercised = 0;
+  int axi_resets = 0;
+  int axi_resets_exercised = 0;
+  int reset_results = 0;
+
+  // Counters
+  int bins_accepted = 0;
+  int probes_accepted = 0;
+  int commands_accepted = 0;
+  int commands_done = 0;
+  int results_checked = 0;
+  int accesses_checked = 0;
+  int accesses_dropped = 0;
+  int latency_checks = 0;
+
+  initial begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_queue[lane] = new;
+      current[lane] = null;
+      lane_busy[lane] = 1'b0;
+      gap_left[lane] = 0;
+      offer_probe[lane] = 1'b0;
+      bin_taken[lane] = 1'b0;
+      cand_issued[lane] = 0;
+      cand_finished[lane] = 0;
+      bound[lane] = 1'b0;
+      restoring[lane] = 1'b0;
+      idle_known[lane] = 1'b0;
+      last_cycle[lane] = -REBIND_CYCLES;
+      window_bins[lane] = 0;
+      window_cycles[lane] = 0;
+      last_naming[lane] = 0;
+      previous_naming[lane] = 0;
+      last_restore[lane] = 1'b0;
+    end
+  end
+
+  // Failure
+  function automatic void fail(string reason);
+    if (!failed)
+      $display("BENCH FAIL %s (cycle %0d, reading line %0d)", reason, cycle, next_line + 1);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // Read the case
+  initial begin
+    int file;
+    string text;
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    file = $fopen({"tests/cases/", test_name, ".txt"}, "r");
+    if (file == 0)
+      fail({"cannot open tests/cases/", test_name, ".txt"});
+    while ($fgets(text, file) != 0)
+      lines.push_back(text);
+    $fclose(file);
+    $display("porphyry_tb: case %s, %0d lines", test_name, lines.size());
+  end
+
+  // Line parsing
+  function automatic void split_words(string text);
+    int start = -1;
+    words.delete();
+    for (int index = 0; index < text.len(); index++) begin
+      byte character = text.getc(index);
+      bit space = character == " " || character == "\t" || character == "\n" || character == "\r";
+      if (space && start >= 0) begin
+        words.push_back(text.substr(start, index - 1));
+        start = -1;
+      end else if (!space && start < 0) begin
+        start = index;
+      end
+    end
+    if (start >= 0)
+      words.push_back(text.substr(start, text.len() - 1));
+  endfunction
+
+  function automatic logic [31:0] hex_word(string word);
+    logic [31:0] value = '0;
+    if (word.len() == 0 || word.len() > 8)
+      fail({"bad hex number '", word, "'"});
+    for (int index = 0; index < word.len(); index++) begin
+      byte character = word.getc(index);
+      logic [3:0] digit;
+      if (character >= "0" && character <= "9")
+        digit = 4'(character - "0");
+      else if (character >= "a" && character <= "f")
+        digit = 4'(character - "a" + 10);
+      else if (character >= "A" && character <= "F")
+        digit = 4'(character - "A" + 10);
+      else begin
+        fail({"bad hex number '", word, "'"});
+        digit = '0;
+      end
+      value = {value[27:0], digit};
+    end
+    return value;
+  endfunction
+
+  function automatic int decimal(string word);
+    int value = 0;
+    if (word.len() == 0 || word.len() > 9)
+      fail({"bad count '", word, "'"});
+    for (int index = 0; index < word.len(); index++) begin
+      byte character = word.getc(index);
+      if (character < "0" || character > "9")
+        fail({"bad count '", word, "'"});
+      value = value * 10 + int'(character - "0");
+    end
+    return value;
+  endfunction
+
+  function automatic void expect_words(int count);
+    if (words.size() != count)
+      fail($sformatf("'%s' takes %0d operands", words[0], count - 1));
+  endfunction
+
+  function automatic bit core_register(logic [11:0] address);
+    return (address >= 12'h008 && address <= 12'h01B) || (address >= 12'h400 && address <= 12'h5FF);
+  endfunction
+
+  // Queue one line
+  function automatic void execute_line(int number);
+    split_words(lines[number]);
+    if (words.size() == 0 || words[0].substr(0, 0) == "#")
+      return;
+
+    case (words[0])
+      "cand": begin
+        Candidate candidate = new;
+        int gap = 0;
+        if (words.size() < 4)
+          fail("cand needs a lane, a rate and bins");
+        candidate.line = number + 1;
+        candidate.lane = decimal(words[1]);
+        if (candidate.lane >= N_LANES)
+          fail($sformatf("cand names lane %0d", candidate.lane));
+        candidate.rate = hex_word(words[2]);
+        for (int index = 3; index < words.size(); index++) begin
+          if (words[index].substr(0, 0) == "w") begin
+            gap += decimal(words[index].substr(1, words[index].len() - 1));
+          end else begin
+            logic [31:0] value = hex_word(words[index]);
+            if (value > 32'hFFFF)
+              fail({"bin payload too wide: ", words[index]});
+            candidate.payloads.push_back(value[15:0]);
+            candidate.gaps.push_back(gap);
+            gap = 0;
+          end
+        end
+        if (candidate.payloads.size() == 0 || !candidate.payloads[candidate.payloads.size() - 1][0])
+          fail("cand does not end with a last bin");
+        for (int index = 0; index + 1 < candidate.payloads.size(); index++)
+          if (candidate.payloads[index][0])
+            fail("cand has a last bin before its end");
+        candidate.guard = last_naming[candidate.lane];
+        candidate.previous_guard = previous_naming[candidate.lane];
+        candidate.guard_is_restore = last_restore[candidate.lane];
+        cand_issued[candidate.lane]++;
+        lane_queue[candidate.lane].put(candidate);
+      end
+
+      "cmd": begin
+        Command command = new;
+        logic [31:0] value;
+        logic [1:0] opcode;
+        logic [2:0] level;
+        logic [2:0] lane;
+        logic [7:0] mask;
+        expect_words(2);
+        value = hex_word(words[1]);
+        command.line = number + 1;
+        command.data = value[15:0];
+        command.order = ++command_issued;
+        opcode = value[15:14];
+        level = value[13:11];
+        lane = value[10:8];
+        mask = value[7:0];
+        if (opcode <= 2'd1)
+          command.names = mask[N_LANES-1:0];
+        else
+          command.names = (int'(lane) < N_LANES) ? N_LANES'(1) << lane : '0;
+        command.restore = opcode <= 2'd1 && level <= 3'd5 && mask != 0 && (mask >> N_LANES) == 0;
+        for (int named = 0; named < N_LANES; named++) begin
+          command.cand_guard[named] = cand_issued[named];
+          if (command.names[named]) begin
+            previous_naming[named] = last_naming[named];
+            last_naming[named] = command.order;
+            last_restore[named] = command.restore;
+          end
+        end
+        command_queue.push_back(command);
+      end
+
+      "axi_write", "axi_read": begin
+        Access request = new;
+        logic [31:0] address;
+        request.write = words[0] == "axi_write";
+        expect_words(request.write ? 5 : 4);
+        address = hex_word(words[1]);
+        if (address > 32'hFFF)
+          fail({"AXI address out of range: ", words[1]});
+        request.line = number + 1;
+        request.address = address[11:0];
+        request.data = hex_word(words[2]);
+        request.strobe = request.write ? hex_word(words[3]) : 4'h0;
+        request.response = hex_word(words[request.write ? 4 : 3]);
+        axi_queue.push_back(request);
+      end
+
+      "sync": begin
+        expect_words(1);
+        sync_waiting = 1'b1;
+        sync_line = number + 1;
+        line_wait = 0;
+      end
+
+      "idle": begin
+        expect_words(2);
+        idle_left = decimal(words[1]);
+      end
+
+      "res_hold": begin
+        expect_words(2);
+        hold_left = decimal(words[1]);
+      end
+
+      "core_reset": begin
+        expect_words(2);
+        core_reset_left = decimal(words[1]);
+        if (core_reset_left < 1)
+          fail("core_reset needs at least one cycle");
+        assert_core_reset(number + 1);
+      end
+
+      "axi_reset": begin
+        expect_words(2);
+        axi_reset_left = decimal(words[1]);
+        if (axi_reset_left < 1)
+          fail("axi_reset needs at least one cycle");
+        assert_axi_reset(number + 1);
+      end
+
+      default: fail({"unknown operation '", words[0], "'"});
+    endcase
+  endfunction
+
+  // Resets
+  function automatic void start_reset_record(string kind, int line);
+    check_reset_record();
+    reset_kind = kind;
+    reset_line = line;
+    reset_assert_cycle = cycle;
+    reset_pending = 1'b1;
+    offer_before = 1'b0;
+    offer_after = 1'b0;
+    access_after = 1'b0;
+    access_sampled = 1'b0;
+    reset_bins = 0;
+    reset_results = 0;
+    $display("[%0d] line %0d %s reset for %0d cycles: bins %0d, results %0d", cycle, line, kind,
+             kind == "core" ? core_reset_left : axi_reset_left, bins_accepted, results_checked);
+  endfunction
+
+  function automatic void assert_core_reset(int line);
+    start_reset_record("core", line);
+    core_rst_n = 1'b0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_reset_mode = 1'b1;
+    if (latency_target >= cycle + 2)
+      latency_target = -1;
+  endfunction
+
+  function automatic void assert_axi_reset(int line);
+    start_reset_record("axi", line);
+    axi_rst_n = 1'b0;
+    axi_low_edges = 0;
+    axi_high_edges = 0;
+    axi_reset_mode = 1'b1;
+    if (access_open)
+      access.unchecked = 1'b1;
+  endfunction
+
+  // Drop everything issued before a core reset
+  function automatic void release_core_reset();
+    core_rst_n = 1'b1;
+    core_reset_mode = 1'b0;
+    if (first_reset)
+      return;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_queue[lane].clear();
+      current[lane] = null;
+      lane_busy[lane] = 1'b0;
+      bin_valid[lane] = 1'b0;
+      offer_probe[lane] = 1'b0;
+      gap_left[lane] = 0;
+      cand_finished[lane] = cand_issued[lane];
+      bound[lane] = 1'b0;
+      restoring[lane] = 1'b0;
+      idle_known[lane] = 1'b1;
+    end
+    command_queue.delete();
+    command_offer = null;
+    command_offered = 1'b0;
+    command_active = null;
+    command_running = 1'b0;
+    command_taken = 1'b0;
+    cmt_valid = 1'b0;
+    command_completed = command_issued;
+    expected.delete();
+    latency_target = -1;
+    held_result_valid = 1'b0;
+    reset_release_cycle = cycle;
+    inject_kind = 1;
+    probe_after = 1'b1;
+  endfunction
+
+  function automatic void release_axi_reset();
+    axi_rst_n = 1'b1;
+    axi_reset_mode = 1'b0;
+    if (first_reset)
+      return;
+    if (access_open) begin
+      access = null;
+      access_open = 1'b0;
+      accesses_dropped++;
+    end
+    accesses_dropped += axi_queue.size();
+    axi_queue.delete();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    reset_release_cycle = cycle;
+    inject_kind = 2;
+  endfunction
+
+  // Tally whether a reset had offers on both sides
+  function automatic void check_reset_record();
+    if (!reset_pending)
+      return;
+    reset_pending = 1'b0;
+    $display("[%0d] %s reset of line %0d: %0d bins and %0d results during it, offers before %0d, after %0d, access after %0d",
+             cycle, reset_kind, reset_line, reset_bins, reset_results, offer_before, offer_after, access_after);
+    if (reset_kind == "core") begin
+      core_resets++;
+      if (offer_before && offer_after && access_after)
+        core_resets_exercised++;
+    end else begin
+      axi_resets++;
+      if (offer_before && offer_after && access_after)
+        axi_resets_exercised++;
+    end
+  endfunction
+
+  // Progress report
+  function automatic void report(int line, string what);
+    $display("[%0d] line %0d %s: bins %0d, commands %0d, results %0d, axi %0d", cycle, line, what,
+             bins_accepted, commands_done, results_checked, accesses_checked);
+  endfunction
+
+  function automatic bit settled();
+    if (expected.size() != 0 || command_queue.size() != 0 || command_offered || command_running)
+      return 1'b0;
+    if (axi_queue.size() != 0 || access_open)
+      return 1'b0;
+    for (int lane = 0; lane < N_LANES; lane++)
+      if (lane_queue[lane].size() != 0 || lane_busy[lane])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string pending_summary();
+    string text = $sformatf("%0d results expected", expected.size());
+    for (int lane = 0; lane < N_LANES; lane++)
+      if (lane_busy[lane])
+        text = {text, $sformatf(", lane %0d on line %0d bin %0d", lane, current[lane].line, current[lane].next)};
+      else if (lane_queue[lane].size() != 0)
+        text = {text, $sformatf(", lane %0d waits on line %0d", lane, lane_queue[lane].peek().line)};
+    if (command_offered)
+      text = {text, $sformatf(", command of line %0d offered", command_offer.line)};
+    else if (command_queue.size() != 0)
+      text = {text, $sformatf(", command of line %0d waits", command_queue[0].line)};
+    if (command_running)
+      text = {text, $sformatf(", command of line %0d running", command_active.line)};
+    if (access_open)
+      text = {text, $sformatf(", AXI access of line %0d open", access.line)};
+    return text;
+  endfunction
+
+  // Walk the case
+  function automatic void advance_dispatch();
+    if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0)
+        release_core_reset();
+    end
+    if (axi_reset_left > 0) begin
+      axi_reset_left--;
+      if (axi_reset_left == 0)
+        release_axi_reset();
+    end
+    if (idle_left > 0)
+      idle_left--;
+    if (first_reset && core_reset_left == 0 && axi_reset_left == 0)
+      first_reset = 1'b0;
+
+    if (sync_waiting) begin
+      if (settled()) begin
+        sync_waiting = 1'b0;
+        if (!final_sync)
+          report(sync_line, "sync");
+      end else begin
+        line_wait++;
+        if (line_wait > LINE_TIMEOUT)
+          fail({"sync waited too long: ", pending_summary()});
+      end
+    end
+
+    while (!finishing && !sync_waiting && idle_left == 0 && core_reset_left == 0 && axi_reset_left == 0) begin
+      if (next_line < lines.size()) begin
+        execute_line(next_line);
+        next_line++;
+      end else if (!final_sync) begin
+        final_sync = 1'b1;
+        sync_waiting = 1'b1;
+        sync_line = lines.size();
+        line_wait = 0;
+      end else begin
+        finishing = 1'b1;
+        tail_left = TAIL_CYCLES;
+      end
+    end
+  endfunction
+
+  // Lane drivers
+  function automatic bit may_start(int lane, Candidate candidate);
+    if (command_completed >= candidate.guard)
+      return 1'b1;
+    // After a core reset a lane is idle and refuses bins until its restore
+    // binds it, so the candidate behind that restore is offered at once.
+    return idle_known[lane] && candidate.guard_is_restore && command_completed >= candidate.previous_guard;
+  endfunction
+
+  function automatic void drive_lanes();
+    bit probing = probe_after;
+    probe_after = 1'b0;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (core_reset_mode || probing) begin
+        if (!bin_valid[lane] || bin_taken[lane]) begin
+          bin_valid[lane] = 1'b1;
+          bin_data[16*lane +: 16] = PROBE_BIN;
+          offer_probe[lane] = 1'b1;
+        end
+        bin_taken[lane] = 1'b0;
+        continue;
+      end
+      bin_taken[lane] = 1'b0;
+
+      // start the next candidate
+      if (!lane_busy[lane] && lane_queue[lane].size() != 0) begin
+        if (may_start(lane, lane_queue[lane].peek())) begin
+          current[lane] = lane_queue[lane].take();
+          lane_busy[lane] = 1'b1;
+          gap_left[lane] = current[lane].gaps[0];
+        end
+      end
+
+      // offer a bin or sit out a gap
+      offer_probe[lane] = 1'b0;
+      if (!lane_busy[lane]) begin
+        bin_valid[lane] = 1'b0;
+      end else if (gap_left[lane] > 0) begin
+        bin_valid[lane] = 1'b0;
+        gap_left[lane]--;
+      end else begin
+        bin_valid[lane] = 1'b1;
+        bin_data[16*lane +: 16] = current[lane].payloads[current[lane].next];
+      end
+    end
+  endfunction
+
+  // Commit port driver
+  function automatic bit command_may_go(Command command);
+    for (int lane = 0; lane < N_LANES; lane++)
+      if (command.names[lane] && cand_finished[lane] < command.cand_guard[lane])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void drive_commands();
+    if (core_reset_mode) begin
+      cmt_valid = 1'b0;
+      command_offer = null;
+      command_offered = 1'b0;
+      command_taken = 1'b0;
+      return;
+    end
+    if (command_taken) begin
+      command_offer = null;
+      command_offered = 1'b0;
+      command_taken = 1'b0;
+    end
+    if (!command_offered && command_queue.size() != 0) begin
+      if (command_may_go(command_queue[0])) begin
+        command_offer = command_queue.pop_front();
+        command_offered = 1'b1;
+      end
+    end
+    cmt_valid = command_offered;
+    if (command_offered)
+      cmt_data = command_offer.data;
+  endfunction
+
+  // AXI master, driven in the first core cycle of each axi_clk cycle
+  function automatic void drive_axi();
+    if (!access_open && !axi_reset_mode) begin
+      if (axi_queue.size() != 0) begin
+        access = axi_queue.pop_front();
+        access_open = 1'b1;
+      end else if (inject_kind != 0) begin
+        access = new;
+        access_open = 1'b1;
+        access.line = reset_line;
+        access.write = 1'b0;
+        access.address = inject_kind == 1 ? 12'h008 : 12'h004;
+        access.data = inject_kind == 1 ? SLICE_QP_RESET : 32'h0;
+        access.response = OKAY;
+      end
+    end
+    inject_kind = 0;
+
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    if (access_open) begin
+      s_axi_awvalid = access.write && !access.address_done;
+      s_axi_wvalid = access.write && !access.data_done;
+      s_axi_bready = access.write;
+      s_axi_arvalid = !access.write && !access.address_done;
+      s_axi_rready = !access.write;
+      s_axi_awaddr = access.address;
+      s_axi_wdata = access.data;
+      s_axi_wstrb = access.strobe;
+      s_axi_araddr = access.address;
+    end
+
+    // note the first access after a reset
+    if (reset_pending && !access_sampled && reset_release_cycle > reset_assert_cycle) begin
+      access_after = s_axi_awvalid || s_axi_arvalid;
+      access_sampled = 1'b1;
+    end
+  endfunction
+
+  function automatic void drive_results();
+    if (hold_left > 0) begin
+      res_ready = 1'b0;
+      hold_left--;
+    end else begin
+      res_ready = 1'b1;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!failed) begin
+      advance_dispatch();
+      drive_lanes();
+      drive_commands();
+      if (axi_clk)
+        drive_axi();
+      drive_results();
+      if (finishing && tail_left == 0)
+        finish_run();
+      else if (finishing)
+        tail_left--;
+    end
+  end
+
+  // Reset windows, counted in rising edges since the raw input changed.
+  // The ports must be quiet from the third edge after assertion until the
+  // second edge after release, which fits a two- or three-flop synchronizer.
+  function automatic void track_core_reset();
+    int position;
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+    end
+    position = core_low_edges + core_high_edges;
+    core_window = core_low_edges > 0 && position >= 3 && core_high_edges <= 2;
+
+    // The AXI side learns of a core reset through an axi_clk register, so
+    // core-side addresses are refused only from the seventh edge, and an
+    // access under way before then may be answered SLVERR.
+    core_deep_window = core_low_edges > 0 && position >= CORE_REFUSE_EDGE && core_high_edges <= 1;
+    if (core_window)
+      core_live = 1'b1;
+  endfunction
+
+  function automatic void track_axi_reset();
+    int position;
+    if (!axi_rst_n) begin
+      axi_low_edges++;
+      axi_high_edges = 0;
+    end else begin
+      axi_high_edges++;
+    end
+    position = axi_low_edges + axi_high_edges;
+    axi_window = axi_low_edges > 0 && position >= 3 && axi_high_edges <= 2;
+    if (axi_window)
+      axi_live = 1'b1;
+  endfunction
+
+  // Port rules
+  function automatic bit lane_may_accept(int lane);
+    return bound[lane] || (restoring[lane] && cycle >= last_cycle[lane] + REBIND_CYCLES);
+  endfunction
+
+  function automatic void check_core_ports();
+    if (!core_live)
+      return;
+    if (core_window) begin
+      if (bin_ready != '0)
+        fail($sformatf("bin_ready %b high during core reset", bin_ready));
+      if (res_valid)
+        fail("res_valid high during core reset");
+      if (cmt_ready)
+        fail("cmt_ready high during core reset");
+      return;
+    end
+    for (int lane = 0; lane < N_LANES; lane++)
+      if (bin_ready[lane] && !lane_may_accept(lane))
+        fail($sformatf("bin_ready[%0d] high on a lane that no restore has bound since its last bin (cycle %0d)",
+                       lane, last_cycle[lane]));
+  endfunction
+
+  // Result port
+  function automatic void take_results();
+    if (!core_live)
+      return;
+
+    // check hold and latency
+    if (held_result_valid && core_rst_n && !core_window) begin
+      if (!res_valid)
+        fail($sformatf("res_valid dropped before res_ready with res_data %h", held_result));
+      else if (res_data != held_result)
+        fail($sformatf("res_data changed from %h to %h while res_ready was low", held_result, res_data));
+    end
+    held_result_valid = res_valid && !res_ready;
+    held_result = res_data;
+    if (latency_target >= 0) begin
+      if (cycle < latency_target && res_valid)
+        fail($sformatf("res_valid high %0d cycles after a last bin, %0d expected",
+                       cycle - (latency_target - RESULT_LATENCY), RESULT_LATENCY));
+      if (cycle == latency_target) begin
+        if (!res_valid)
+          fail($sformatf("res_valid low %0d cycles after a last bin with no older result", RESULT_LATENCY));
+        latency_target = -1;
+        latency_checks++;
+      end
+    end
+
+    // compare a taken result
+    if (res_valid && res_ready) begin
+      Expected head;
+      if (expected.size() == 0) begin
+        fail($sformatf("extra result %h", res_data));
+        return;
+      end
+      head = expected.pop_front();
+      if (res_data != head.rate)
+        fail($sformatf("result %h, expected %h for the cand of line %0d (lane %0d, last bin in cycle %0d)",
+                       res_data, head.rate, head.line, head.lane, head.cycle));
+      results_checked++;
+      if (reset_pending)
+        reset_results++;
+    end
+
+    // catch a result that never comes
+    if (expected.size() != 0 && !res_valid && res_ready && settled_except_results())
+      result_quiet++;
+    else
+      result_quiet = 0;
+    if (result_quiet > MISSING_RESULT_CYCLES)
+      fail($sformatf("%0d expected results missing, next for the cand of line %0d",
+                     expected.size(), expected[0].line));
+  endfunction
+
+  function automatic bit settled_except_results();
+    if (command_queue.size() != 0 || command_offered || command_running)
+      return 1'b0;
+    for (int lane = 0; lane < N_LANES; lane++)
+      if (lane_queue[lane].size() != 0 || lane_busy[lane])
+        return 1'b0;
+    return !core_reset_mode;
+  endfunction
+
+  // Bin ports
+  function automatic void take_bins();
+    bit pushed = 1'b0;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      Candidate candidate = current[lane];
+      bit accepted = bin_valid[lane] && bin_ready[lane];
+
+      // The window of a candidate runs from the cycle that accepts its first
+      // bin to the cycle that accepts its last, and counts only cycles with
+      // bin_valid high. Cycles before the first acceptance belong to the
+      // restore that binds the lane, and wN gaps are not offered.
+      if (lane_busy[lane] && !offer_probe[lane] && bin_valid[lane]) begin
+        if (candidate.started || accepted)
+          candidate.window_cycles++;
+      end
+
+      if (!accepted)
+        continue;
+      bin_taken[lane] = 1'b1;
+      if (reset_pending)
+        reset_bins++;
+      if (offer_probe[lane] || !lane_busy[lane]) begin
+        probes_accepted++;
+        continue;
+      end
+
+      bins_accepted++;
+      candidate.started = 1'b1;
+      candidate.next++;
+      if (candidate.next < candidate.payloads.size()) begin
+        gap_left[lane] = candidate.gaps[candidate.next];
+        continue;
+      end
+
+      // expect the result of a last bin
+      begin
+        Expected entry = new;
+        entry.line = candidate.line;
+        entry.lane = lane;
+        entry.cycle = cycle;
+        entry.rate = candidate.rate;
+        if (expected.size() == 0 && !pushed && core_rst_n && latency_target < 0)
+          latency_target = cycle + RESULT_LATENCY;
+        expected.push_back(entry);
+        pushed = 1'b1;
+      end
+      last_cycle[lane] = cycle;
+      bound[lane] = 1'b0;
+      cand_finished[lane]++;
+      window_bins[lane] += candidate.payloads.size();
+      window_cycles[lane] += candidate.window_cycles;
+      current[lane] = null;
+      lane_busy[lane] = 1'b0;
+    end
+  endfunction
+
+  // Commit port
+  function automatic void take_commands();
+    if (!core_live || core_window)
+      return;
+    if (command_running && cmt_ready) begin
+      if (cycle == command_accept_cycle + 1)
+        fail($sformatf("cmt_ready high in the cycle after command %h of line %0d was accepted",
+                       command_active.data, command_active.line));
+      commands_done++;
+      command_completed = command_active.order;
+      if (command_active.restore)
+        for (int lane = 0; lane < N_LANES; lane++)
+          if (command_active.names[lane]) begin
+            bound[lane] = 1'b1;
+            restoring[lane] = 1'b0;
+            idle_known[lane] = 1'b0;
+          end
+      command_active = null;
+      command_running = 1'b0;
+    end
+    if (cmt_valid && cmt_ready && command_offered) begin
+      command_active = command_offer;
+      command_running = 1'b1;
+      command_accept_cycle = cycle;
+      command_taken = 1'b1;
+      commands_accepted++;
+      if (command_active.restore)
+        for (int lane = 0; lane < N_LANES; lane++)
+          if (command_active.names[lane])
+            restoring[lane] = 1'b1;
+    end
+  endfunction
+
+  // AXI responses
+  function automatic void finish_access(logic [1:0] response, logic [31:0] data);
+    string kind = "read";
+    string what;
+    bit tolerated = access.core_cut && response == SLVERR;
+    if (access.write)
+      kind = "write";
+    what = $sformatf("%s %h of line %0d", kind, access.address, access.line);
+    if (!access.unchecked && !tolerated) begin
+      if (response != access.response)
+        fail($sformatf("%s answered %0d, expected %0d", what, response, access.response));
+      if (!access.write && access.response != DECERR && data != access.data)
+        fail($sformatf("%s returned %h, expected %h", what, data, access.data));
+    end
+    accesses_checked++;
+    access = null;
+    access_open = 1'b0;
+  endfunction
+
+  function automatic void take_axi();
+    if (!axi_live)
+      return;
+    if (axi_window) begin
+      if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
+        fail($sformatf("AXI outputs awready %b wready %b bvalid %b arready %b rvalid %b during axi reset",
+                       s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+      return;
+    end
+
+    if (core_deep_window && core_register(s_axi_awaddr) && s_axi_awvalid && s_axi_awready)
+      fail($sformatf("write to core register %h accepted during core reset", s_axi_awaddr));
+    if (core_deep_window && core_register(s_axi_araddr) && s_axi_arvalid && s_axi_arready)
+      fail($sformatf("read of core register %h accepted during core reset", s_axi_araddr));
+
+    if (!access_open) begin
+      if (s_axi_bvalid || s_axi_rvalid)
+        fail("AXI response with no access outstanding");
+      return;
+    end
+    if (s_axi_bvalid && !(access.write && access.address_done && access.data_done))
+      fail($sformatf("write response before the write of line %0d was complete", access.line));
+    if (s_axi_rvalid && !(!access.write && access.address_done))
+      fail($sformatf("read response before the read of line %0d was complete", access.line));
+
+    if (s_axi_bvalid && s_axi_bready) begin
+      finish_access(s_axi_bresp, 32'h0);
+    end else if (s_axi_rvalid && s_axi_rready) begin
+      finish_access(s_axi_rresp, s_axi_rdata);
+    end else begin
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))
+        access.address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)
+        access.data_done = 1'b1;
+    end
+  endfunction
+
+  // Reset exercise
+  function automatic void note_reset_offers();
+    if (!reset_pending)
+      return;
+    if (cycle == reset_assert_cycle + 2 && bin_valid != '0)
+      offer_before = 1'b1;
+    if (reset_release_cycle > reset_assert_cycle && cycle == reset_release_cycle && bin_valid != '0)
+      offer_after = 1'b1;
+    if (reset_release_cycle > reset_assert_cycle && cycle >= reset_release_cycle + 3)
+      check_reset_record();
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!failed) begin
+      track_core_reset();
+      if (axi_clk)
+        track_axi_reset();
+      if (!core_rst_n && access_open && core_low_edges < CORE_REFUSE_EDGE) begin
+        if (access.address > 12'h007)
+          access.core_cut = 1'b1;
+      end
+      note_reset_offers();
+      check_core_ports();
+      take_results();
+      take_bins();
+      take_commands();
+      if (axi_clk)
+        take_axi();
+      cycle++;
+      if (cycle > CYCLE_LIMIT)
+        fail("watchdog: cycle limit reached");
+    end
+  end
+
+  // End of run
+  function automatic void finish_run();
+    real least = 0.0;
+    bit any = 1'b0;
+    string ratios = "";
+    check_reset_record();
+    if (expected.size() != 0)
+      fail($sformatf("%0d expected results missing at the end", expected.size()));
+
+    // A run with resets must offer bins on both sides of at least one of
+    // each kind and make an AXI access right after it.
+    if (core_resets != 0 && core_resets_exercised == 0)
+      fail("no core reset had bin offers on both sides and an AXI access after release");
+    if (axi_resets != 0 && axi_resets_exercised == 0)
+      fail("no axi reset had bin offers on both sides and an AXI access after release");
+    if (failed)
+      return;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      real ratio = window_cycles[lane] == 0 ? 0.0 : real'(window_bins[lane]) / real'(window_cycles[lane]);
+      ratios = {ratios, $sformatf(" %0.4f", ratio)};
+      if (window_cycles[lane] != 0 && (!any || ratio < least)) begin
+        least = ratio;
+        any = 1'b1;
+      end
+    end
+    report(lines.size(), "end");
+    $display("lane bins per cycle:%s (%0d probe bins, %0d latency checks, %0d accesses dropped)",
+             ratios, probes_accepted, latency_checks, accesses_dropped);
+    $display("FIGURE cycles %0d", cycle);
+    if (test_name == "workload")
+      $display("FIGURE lane_bins_per_cycle %0.4f", least);
+    if (!failed)
+      $display("BENCH PASS");
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+endmodule
