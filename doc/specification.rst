@@ -289,9 +289,10 @@ Base tags and dirty bits
 Every lane and every store (an *object*) keeps 128 dirty bits and a base tag.
 The tag is either invalid or names a root object. A valid tag states that the
 object equals the root's contents at the moment the root was made, outside the
-object's own dirty words. Roots are made only by a full copy, and making a root
-at an object invalidates every other object's tag that names it, so that all
-valid tags naming one root always describe the same contents.
+object's own dirty words. Roots are made only by a copy from an object whose
+tag is invalid, and making a root at an object invalidates every other
+object's tag that names it, so that all valid tags naming one root always
+describe the same contents.
 
 A copy from source *S* to destinations *D*:
 
@@ -299,9 +300,17 @@ A copy from source *S* to destinations *D*:
    *S*'s, and a dirty copy otherwise;
 2. moves all 128 words if full, otherwise the union of *S*'s dirty words and of
    every destination's dirty words;
-3. after a full copy, makes *S* a root: every tag naming *S* outside the copy is
-   invalidated, *S* and every destination get the tag *S* and no dirty words;
-4. after a dirty copy, gives every destination *S*'s tag and *S*'s dirty bits.
+3. if *S*'s tag is invalid, makes *S* a root: every tag naming *S* outside the
+   copy is invalidated, and *S* and every destination get the tag *S* and no
+   dirty words;
+4. otherwise gives every destination *S*'s tag and *S*'s dirty bits.
+
+After step 4 a destination equals *S*, and *S* equals its root outside its
+dirty words, so the destination's new tag is true whether the copy was full or
+dirty. Roots are therefore made only where a core reset, an init write or the
+making of another root has left a source's tag invalid, and most copies within
+a slice are dirty copies. The number of words moved is
+counted in ``COPIED``.
 
 A stored update of a lane's word sets that word's dirty bit. A core reset
 invalidates every tag and clears every dirty bit. An init write to ``entry[0]``

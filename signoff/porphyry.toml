@@ -18,6 +18,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports in functional mode, half a core period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # shift-mode port budgets, 40% of the scan_clk period each way
 [[timing.port]]
 name = ["*"]
