@@ -129,6 +129,8 @@ Address  Name          Access Clock      Fields
                                          ``[15:8]`` level_mismatch, bit 8+i for lane *i*
 0x014    ``BINS``      RO     core_clk   bins accepted over all lanes, wraps at 2^32
 0x018    ``COMMANDS``  RO     core_clk   commands completed (dropped ones not counted), wraps
+0x01C    ``COPIED``    RO     core_clk   words moved by copies, each source word counted once,
+                                         wraps at 2^32
 0x400    ``INIT[w]``   WO     core_clk   init word *w* = (address - 0x400) / 4, for w = 0 to 127
 ======== ============= ====== ========== ===================================================
 
@@ -185,7 +187,7 @@ Event                     Outcome at the ports
                           and results not yet taken are lost, every lane becomes idle, and the
                           core-side registers return to their reset values. From one axi cycle
                           after the core's reset edge, the AXI side holds ``s_axi_awready`` and
-                          ``s_axi_arready`` low for core-side addresses (0x008 to 0x018 and
+                          ``s_axi_arready`` low for core-side addresses (0x008 to 0x01C and
                           the init window). It answers ``ID`` and ``SCRATCH`` normally, and
                           answers with SLVERR an access that was passed to the core and not
                           yet answered, or taken in that first axi cycle.

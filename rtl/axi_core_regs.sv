@@ -33,7 +33,8 @@ module axi_core_regs #(
   input  logic [N_LANES-1:0]     bin_accepted,
   input  logic                   bad_command,
   input  logic                   idle_lane,
-  input  logic                   command_done
+  input  logic                   command_done,
+  input  logic                   word_moved
 );
 
   localparam logic [9:0] SLICE_QP_WORD = 10'h002;
@@ -41,6 +42,7 @@ module axi_core_regs #(
   localparam logic [9:0] ERROR_WORD = 10'h004;
   localparam logic [9:0] BINS_WORD = 10'h005;
   localparam logic [9:0] COMMANDS_WORD = 10'h006;
+  localparam logic [9:0] COPIED_WORD = 10'h007;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -60,6 +62,7 @@ module axi_core_regs #(
   logic [31:0]   error_clear;
   logic [31:0]   bin_count;
   logic [31:0]   command_count;
+  logic [31:0]   copied_count;
   logic [3:0]    bins_this_cycle;
   logic [31:0]   status;
 
@@ -154,6 +157,7 @@ module axi_core_regs #(
       ERROR_WORD: read_value = error_flags;
       BINS_WORD: read_value = bin_count;
       COMMANDS_WORD: read_value = command_count;
+      COPIED_WORD: read_value = copied_count;
       default: read_value = '0;
     endcase
   end
@@ -187,7 +191,7 @@ module axi_core_regs #(
     end
   end
 
-  // Count bins and commands
+  // Count bins, commands and copied words
   always_comb begin
     bins_this_cycle = '0;
     for (int i = 0; i < N_LANES; i++) begin
@@ -199,9 +203,11 @@ module axi_core_regs #(
     if (reset) begin
       bin_count <= '0;
       command_count <= '0;
+      copied_count <= '0;
     end else begin
       bin_count <= bin_count + {28'h0, bins_this_cycle};
       command_count <= command_count + {31'h0, command_done};
+      copied_count <= copied_count + {31'h0, word_moved};
     end
   end
 

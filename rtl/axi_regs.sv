@@ -43,7 +43,8 @@ module axi_regs #(
   input  logic [N_LANES-1:0]   bin_accepted,
   input  logic                 bad_command,
   input  logic                 idle_lane,
-  input  logic                 command_done
+  input  logic                 command_done,
+  input  logic                 word_moved
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5052_4331;
@@ -84,7 +85,7 @@ module axi_regs #(
 
   // Decode the word address
   function automatic logic is_core_register(input logic [9:0] word);
-    return (word >= 10'h002) && (word <= 10'h006);
+    return (word >= 10'h002) && (word <= 10'h007);
   endfunction
 
   function automatic logic is_init(input logic [9:0] word);
@@ -288,7 +289,8 @@ module axi_regs #(
     .bin_accepted(bin_accepted),
     .bad_command(bad_command),
     .idle_lane(idle_lane),
-    .command_done(command_done)
+    .command_done(command_done),
+    .word_moved(word_moved)
   );
 
 endmodule

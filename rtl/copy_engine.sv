@@ -16,6 +16,7 @@ module copy_engine
   input  logic [2:0]                   lane_index,
   input  logic [N_LANES-1:0]           lane_mask,
   output logic                         finished,
+  output logic                         word_moved,
 
   // init write into entry[0]
   input  logic                         init_write,
@@ -79,6 +80,7 @@ module copy_engine
   assign pick = active && phase && (group_any != '0);
 
   assign finished = active && phase && (group_any == '0) && !issue_valid && !fetch_valid && !write_valid;
+  assign word_moved = write_valid;
 
   // Select the source word on the spine
   assign store_word = store_read_data[store_index * WORD_BITS +: DATA_BITS];

@@ -86,6 +86,7 @@ module porphyry #(
   logic                    command_done;
   logic                    bad_command;
   logic                    idle_lane;
+  logic                    word_moved;
 
   // Tie off scan outputs until the flow stitches the chains
   assign scan_out = '0;
@@ -169,7 +170,8 @@ module porphyry #(
     .busy(busy),
     .command_done(command_done),
     .bad_command(bad_command),
-    .idle_lane(idle_lane)
+    .idle_lane(idle_lane),
+    .word_moved(word_moved)
   );
 
   // Merge results in age order
@@ -242,7 +244,8 @@ module porphyry #(
     .bin_accepted(bin_accepted),
     .bad_command(bad_command),
     .idle_lane(idle_lane),
-    .command_done(command_done)
+    .command_done(command_done),
+    .word_moved(word_moved)
   );
 
 endmodule

@@ -36,7 +36,8 @@ module version_manager
   output logic                   busy,
   output logic                   command_done,
   output logic                   bad_command,
-  output logic                   idle_lane
+  output logic                   idle_lane,
+  output logic                   word_moved
 );
 
   // Objects are the twelve stores (entry[d] at d, best[d] at LEVELS + d)
@@ -68,6 +69,7 @@ module version_manager
   logic [OBJECT_BITS-1:0] tag_root [OBJECTS];
   logic [WORDS-1:0] store_dirty [STORES];
   logic copy_full;
+  logic copy_root;
 
   logic [N_LANES-1:0] hold;
   logic [N_LANES-1:0] restore_done;
@@ -199,6 +201,7 @@ module version_manager
       command_lane <= '0;
       command_mask <= '0;
       copy_full <= 1'b0;
+      copy_root <= 1'b0;
       hold <= '0;
       restore_done <= '0;
       done_level <= '0;
@@ -254,9 +257,10 @@ module version_manager
         end
 
         // Tags cannot change from here to the end of the copy, because init
-        // writes wait, so the full-copy decision is registered early for timing.
+        // writes wait, so the copy decisions are registered early for timing.
         STATE_HOLD: begin
           copy_full <= full_copy;
+          copy_root <= !source_valid;
           state <= STATE_CHECK;
         end
 
@@ -272,7 +276,7 @@ module version_manager
         end
 
         STATE_PLAN: begin
-          dirty_load_value <= (restore && !copy_full) ? command_store_dirty : '0;
+          dirty_load_value <= (restore && !copy_root) ? command_store_dirty : '0;
           state <= STATE_COPY;
         end
 
@@ -283,7 +287,7 @@ module version_manager
             if (restore) begin
               restore_done <= command_mask[N_LANES-1:0];
               dirty_load <= command_mask[N_LANES-1:0];
-            end else if (copy_full) begin
+            end else if (copy_root) begin
               dirty_load <= named_lanes;
             end
             state <= STATE_RELEASE;
@@ -304,6 +308,9 @@ module version_manager
   end
 
   // Update base tags
+  // Only a copy from an object with an invalid tag makes a root. A full copy
+  // from a valid source passes its tag on as a dirty copy does, so later
+  // copies between the same objects can stay dirty.
   always_ff @(posedge clock) begin
     if (reset) begin
       for (int object = 0; object < OBJECTS; object++) begin
@@ -314,7 +321,7 @@ module version_manager
       tag_valid[ENTRY_ZERO] <= 1'b0;
     end else if (state == STATE_RELEASE) begin
       for (int object = 0; object < OBJECTS; object++) begin
-        if (copy_full) begin
+        if (copy_root) begin
           if (destination_objects[object] || (OBJECT_BITS'(object) == source_object)) begin
             tag_valid[object] <= 1'b1;
             tag_root[object] <= source_object;
@@ -322,7 +329,7 @@ module version_manager
             tag_valid[object] <= 1'b0;
           end
         end else if (destination_objects[object]) begin
-          tag_valid[object] <= source_valid;
+          tag_valid[object] <= 1'b1;
           tag_root[object] <= source_root;
         end
       end
@@ -338,7 +345,7 @@ module version_manager
     end else if (state == STATE_RELEASE) begin
       for (int store = 0; store < STORES; store++) begin
         if (store_index == 4'(store)) begin
-          if (copy_full) begin
+          if (copy_root) begin
             store_dirty[store] <= '0;
           end else if (!restore) begin
             store_dirty[store] <= source_dirty;
@@ -361,6 +368,7 @@ module version_manager
     .lane_index(command_lane),
     .lane_mask(command_mask[N_LANES-1:0]),
     .finished(engine_finished),
+    .word_moved(word_moved),
     .init_write(init_accept),
     .init_address(init_address),
     .init_data(init_data),

@@ -82,6 +82,8 @@ module porphyry_tb;
     bit unchecked;
     bit address_done;
     bit data_done;
+    Access partner;
+    bit paired;
   endclass
 
   class Expected;
@@ -196,9 +198,10 @@ module porphyry_tb;
 
   // AXI master
   Access axi_queue[$];
-  Access access = null;
-  bit access_open = 1'b0;
+  Access write_access = null;
+  Access read_access = null;
   int inject_kind = 0;
+  int pairs_checked = 0;
 
   // Results
   Expected expected[$];
@@ -350,8 +353,15 @@ module porphyry_tb;
       fail($sformatf("'%s' takes %0d operands", words[0], count - 1));
   endfunction
 
+  function automatic logic [11:0] axi_address(string word);
+    logic [31:0] address = hex_word(word);
+    if (address > 32'hFFF)
+      fail({"AXI address out of range: ", word});
+    return address[11:0];
+  endfunction
+
   function automatic bit core_register(logic [11:0] address);
-    return (address >= 12'h008 && address <= 12'h01B) || (address >= 12'h400 && address <= 12'h5FF);
+    return (address >= 12'h008 && address <= 12'h01F) || (address >= 12'h400 && address <= 12'h5FF);
   endfunction
 
   // Queue one line
@@ -429,17 +439,33 @@ module porphyry_tb;
 
       "axi_write", "axi_read": begin
         Access request = new;
-        logic [31:0] address;
         request.write = words[0] == "axi_write";
         expect_words(request.write ? 5 : 4);
-        address = hex_word(words[1]);
-        if (address > 32'hFFF)
-          fail({"AXI address out of range: ", words[1]});
         request.line = number + 1;
-        request.address = address[11:0];
+        request.address = axi_address(words[1]);
         request.data = hex_word(words[2]);
         request.strobe = request.write ? hex_word(words[3]) : 4'h0;
         request.response = hex_word(words[request.write ? 4 : 3]);
+        axi_queue.push_back(request);
+      end
+
+      "axi_write_read": begin
+        Access request = new;
+        Access partner = new;
+        expect_words(8);
+        request.line = number + 1;
+        request.write = 1'b1;
+        request.address = axi_address(words[1]);
+        request.data = hex_word(words[2]);
+        request.strobe = hex_word(words[3]);
+        request.response = hex_word(words[4]);
+        partner.line = number + 1;
+        partner.write = 1'b0;
+        partner.address = axi_address(words[5]);
+        partner.data = hex_word(words[6]);
+        partner.response = hex_word(words[7]);
+        partner.paired = 1'b1;
+        request.partner = partner;
         axi_queue.push_back(request);
       end
 
@@ -513,8 +539,10 @@ module porphyry_tb;
     axi_low_edges = 0;
     axi_high_edges = 0;
     axi_reset_mode = 1'b1;
-    if (access_open)
-      access.unchecked = 1'b1;
+    if (write_access != null)
+      write_access.unchecked = 1'b1;
+    if (read_access != null)
+      read_access.unchecked = 1'b1;
   endfunction
 
   // Drop everything issued before a core reset
@@ -556,11 +584,12 @@ module porphyry_tb;
     axi_reset_mode = 1'b0;
     if (first_reset)
       return;
-    if (access_open) begin
-      access = null;
-      access_open = 1'b0;
+    if (write_access != null)
       accesses_dropped++;
-    end
+    if (read_access != null)
+      accesses_dropped++;
+    write_access = null;
+    read_access = null;
     accesses_dropped += axi_queue.size();
     axi_queue.delete();
     s_axi_awvalid = 1'b0;
@@ -599,7 +628,7 @@ module porphyry_tb;
   function automatic bit settled();
     if (expected.size() != 0 || command_queue.size() != 0 || command_offered || command_running)
       return 1'b0;
-    if (axi_queue.size() != 0 || access_open)
+    if (axi_queue.size() != 0 || axi_busy())
       return 1'b0;
     for (int lane = 0; lane < N_LANES; lane++)
       if (lane_queue[lane].size() != 0 || lane_busy[lane])
@@ -620,8 +649,10 @@ module porphyry_tb;
       text = {text, $sformatf(", command of line %0d waits", command_queue[0].line)};
     if (command_running)
       text = {text, $sformatf(", command of line %0d running", command_active.line)};
-    if (access_open)
-      text = {text, $sformatf(", AXI access of line %0d open", access.line)};
+    if (write_access != null)
+      text = {text, $sformatf(", AXI write of line %0d open", write_access.line)};
+    if (read_access != null)
+      text = {text, $sformatf(", AXI read of line %0d open", read_access.line)};
     return text;
   endfunction
 
@@ -750,19 +781,27 @@ module porphyry_tb;
   endfunction
 
   // AXI master, driven in the first core cycle of each axi_clk cycle
+  function automatic bit axi_busy();
+    return write_access != null || read_access != null;
+  endfunction
+
   function automatic void drive_axi();
-    if (!access_open && !axi_reset_mode) begin
+    if (!axi_busy() && !axi_reset_mode) begin
       if (axi_queue.size() != 0) begin
-        access = axi_queue.pop_front();
-        access_open = 1'b1;
+        Access next = axi_queue.pop_front();
+        if (next.write)
+          write_access = next;
+        else
+          read_access = next;
+        if (next.partner != null)
+          read_access = next.partner;
       end else if (inject_kind != 0) begin
-        access = new;
-        access_open = 1'b1;
-        access.line = reset_line;
-        access.write = 1'b0;
-        access.address = inject_kind == 1 ? 12'h008 : 12'h004;
-        access.data = inject_kind == 1 ? SLICE_QP_RESET : 32'h0;
-        access.response = OKAY;
+        read_access = new;
+        read_access.line = reset_line;
+        read_access.write = 1'b0;
+        read_access.address = inject_kind == 1 ? 12'h008 : 12'h004;
+        read_access.data = inject_kind == 1 ? SLICE_QP_RESET : 32'h0;
+        read_access.response = OKAY;
       end
     end
     inject_kind = 0;
@@ -772,16 +811,18 @@ module porphyry_tb;
     s_axi_bready = 1'b0;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
-    if (access_open) begin
-      s_axi_awvalid = access.write && !access.address_done;
-      s_axi_wvalid = access.write && !access.data_done;
-      s_axi_bready = access.write;
-      s_axi_arvalid = !access.write && !access.address_done;
-      s_axi_rready = !access.write;
-      s_axi_awaddr = access.address;
-      s_axi_wdata = access.data;
-      s_axi_wstrb = access.strobe;
-      s_axi_araddr = access.address;
+    if (write_access != null) begin
+      s_axi_awvalid = !write_access.address_done;
+      s_axi_wvalid = !write_access.data_done;
+      s_axi_bready = 1'b1;
+      s_axi_awaddr = write_access.address;
+      s_axi_wdata = write_access.data;
+      s_axi_wstrb = write_access.strobe;
+    end
+    if (read_access != null) begin
+      s_axi_arvalid = !read_access.address_done;
+      s_axi_rready = 1'b1;
+      s_axi_araddr = read_access.address;
     end
 
     // note the first access after a reset
@@ -1025,7 +1066,7 @@ module porphyry_tb;
   endfunction
 
   // AXI responses
-  function automatic void finish_access(logic [1:0] response, logic [31:0] data);
+  function automatic void finish_access(Access access, logic [1:0] response, logic [31:0] data);
     string kind = "read";
     string what;
     bit tolerated = access.core_cut && response == SLVERR;
@@ -1039,8 +1080,6 @@ module porphyry_tb;
         fail($sformatf("%s returned %h, expected %h", what, data, access.data));
     end
     accesses_checked++;
-    access = null;
-    access_open = 1'b0;
   endfunction
 
   function automatic void take_axi();
@@ -1058,25 +1097,53 @@ module porphyry_tb;
     if (core_deep_window && core_register(s_axi_araddr) && s_axi_arvalid && s_axi_arready)
       fail($sformatf("read of core register %h accepted during core reset", s_axi_araddr));
 
-    if (!access_open) begin
-      if (s_axi_bvalid || s_axi_rvalid)
-        fail("AXI response with no access outstanding");
-      return;
+    // check that each response has its access
+    if (s_axi_bvalid) begin
+      if (write_access == null)
+        fail("AXI write response with no write outstanding");
+      else if (!(write_access.address_done && write_access.data_done))
+        fail($sformatf("write response before the write of line %0d was complete", write_access.line));
     end
-    if (s_axi_bvalid && !(access.write && access.address_done && access.data_done))
-      fail($sformatf("write response before the write of line %0d was complete", access.line));
-    if (s_axi_rvalid && !(!access.write && access.address_done))
-      fail($sformatf("read response before the read of line %0d was complete", access.line));
+    if (s_axi_rvalid) begin
+      if (read_access == null)
+        fail("AXI read response with no read outstanding");
+      else if (!read_access.address_done)
+        fail($sformatf("read response before the read of line %0d was complete", read_access.line));
+    end
+    if (failed)
+      return;
 
-    if (s_axi_bvalid && s_axi_bready) begin
-      finish_access(s_axi_bresp, 32'h0);
-    end else if (s_axi_rvalid && s_axi_rready) begin
-      finish_access(s_axi_rresp, s_axi_rdata);
-    end else begin
-      if ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))
-        access.address_done = 1'b1;
-      if (s_axi_wvalid && s_axi_wready)
-        access.data_done = 1'b1;
+    // The write of a pair is served first, so its read may be answered in
+    // the same cycle as the write response but never before it.
+    if (s_axi_rvalid && s_axi_rready && write_access != null && !(s_axi_bvalid && s_axi_bready))
+      fail($sformatf("read %h of line %0d answered before its write %h", read_access.address,
+                     read_access.line, write_access.address));
+
+    // take the write side
+    if (write_access != null) begin
+      if (s_axi_bvalid && s_axi_bready) begin
+        finish_access(write_access, s_axi_bresp, 32'h0);
+        write_access = null;
+      end else begin
+        if (s_axi_awvalid && s_axi_awready)
+          write_access.address_done = 1'b1;
+        if (s_axi_wvalid && s_axi_wready)
+          write_access.data_done = 1'b1;
+      end
+    end
+
+    // take the read side
+    if (read_access != null) begin
+      if (s_axi_rvalid && s_axi_rready) begin
+        finish_access(read_access, s_axi_rresp, s_axi_rdata);
+        if (read_access.paired && !failed) begin
+          pairs_checked++;
+          $display("[%0d] line %0d write and read of %h answered", cycle, read_access.line, read_access.address);
+        end
+        read_access = null;
+      end else if (s_axi_arvalid && s_axi_arready) begin
+        read_access.address_done = 1'b1;
+      end
     end
   endfunction
 
@@ -1097,9 +1164,11 @@ module porphyry_tb;
       track_core_reset();
       if (axi_clk)
         track_axi_reset();
-      if (!core_rst_n && access_open && core_low_edges < CORE_REFUSE_EDGE) begin
-        if (access.address > 12'h007)
-          access.core_cut = 1'b1;
+      if (!core_rst_n && core_low_edges < CORE_REFUSE_EDGE) begin
+        if (write_access != null)
+          write_access.core_cut = write_access.core_cut || write_access.address > 12'h007;
+        if (read_access != null)
+          read_access.core_cut = read_access.core_cut || read_access.address > 12'h007;
       end
       note_reset_offers();
       check_core_ports();
@@ -1140,8 +1209,8 @@ module porphyry_tb;
       end
     end
     report(lines.size(), "end");
-    $display("lane bins per cycle:%s (%0d probe bins, %0d latency checks, %0d accesses dropped)",
-             ratios, probes_accepted, latency_checks, accesses_dropped);
+    $display("lane bins per cycle:%s (%0d probe bins, %0d latency checks, %0d accesses dropped, %0d write-read pairs)",
+             ratios, probes_accepted, latency_checks, accesses_dropped, pairs_checked);
     $display("FIGURE cycles %0d", cycle);
     if (test_name == "workload")
       $display("FIGURE lane_bins_per_cycle %0.4f", least);
