@@ -7,14 +7,15 @@ import random
 import sys
 
 from porphyry_model import (
-    ADDRESS_BINS, ADDRESS_COMMANDS, ADDRESS_ERROR, ADDRESS_ID, ADDRESS_INIT,
-    ADDRESS_SCRATCH, ADDRESS_SLICE_QP, ADDRESS_STATUS, COMMIT, LEVELS,
+    ADDRESS_BINS, ADDRESS_COMMANDS, ADDRESS_COPIED, ADDRESS_ERROR, ADDRESS_ID,
+    ADDRESS_INIT, ADDRESS_SCRATCH, ADDRESS_SLICE_QP, ADDRESS_STATUS, COMMIT, LEVELS,
     RESTORE_BEST, RESTORE_ENTRY, SAVE_ENTRY, WORDS, ModelError, Porphyry,
     bin_cost, make_bin, make_command, split_command)
 
 N_LANES = 6
 ALL_LANES = (1 << N_LANES) - 1
-SETTLED_ONLY = (ADDRESS_STATUS, ADDRESS_ERROR, ADDRESS_BINS, ADDRESS_COMMANDS)
+ALL_WORDS = (1 << WORDS) - 1
+SETTLED_ONLY = (ADDRESS_STATUS, ADDRESS_ERROR, ADDRESS_BINS, ADDRESS_COMMANDS, ADDRESS_COPIED)
 
 
 class Case:
@@ -33,6 +34,7 @@ class Case:
         self.init_since_sync = False
         self.settle_pending = False
         self.init_values = None
+        self.calls = []
 
     # run both models
     def both(self, method, *args):
@@ -40,6 +42,7 @@ class Case:
         second = getattr(self.shadow, method)(*args)
         if first != second:
             raise ModelError("%s: %s%r gives %r plain and %r with tags" % (self.name, method, args, first, second))
+        self.calls.append((len(self.lines) + 1, method, args, first))
         return first
 
     def compare_contents(self):
@@ -64,13 +67,25 @@ class Case:
             self.settle_pending = True
 
     def axi_read(self, address):
+        data, response = self.read_settled(address)
+        self.emit("axi_read %03x %08x %d" % (address, data, response))
+        return data
+
+    def axi_write_read(self, write_address, data, strobe, read_address):
+        if ADDRESS_INIT <= write_address < ADDRESS_INIT + 4 * WORDS or write_address == ADDRESS_ERROR:
+            raise ModelError("%s: write to %03x paired with a read" % (self.name, write_address))
+        write_response = self.both("axi_write", write_address, data, strobe)
+        read_data, read_response = self.read_settled(read_address)
+        self.emit("axi_write_read %03x %08x %x %d %03x %08x %d" % (
+            write_address, data, strobe, write_response, read_address, read_data, read_response))
+        return read_data
+
+    def read_settled(self, address):
         if address in SETTLED_ONLY and (self.commands_since_sync or self.lanes_since_sync):
             raise ModelError("%s: read of %03x before a sync" % (self.name, address))
-        data, response = self.both("axi_read", address)
-        self.emit("axi_read %03x %08x %d" % (address, data, response))
         if address in SETTLED_ONLY:
             self.settle_pending = True
-        return data
+        return self.both("axi_read", address)
 
     def check_settled(self, what):
         # Counter reads and ERROR writes must land before new traffic can change the registers.
@@ -104,7 +119,8 @@ class Case:
             else:
                 words = self.shadow.copies["words"] - before["words"]
                 kind = "full" if self.shadow.copies["full"] > before["full"] else "dirty"
-                self.comment("%s copy, %d words" % (kind, words))
+                root = ", new root" if self.shadow.copies["roots"] > before["roots"] else ""
+                self.comment("%s copy, %d words%s" % (kind, words, root))
         return outcome
 
     def restore(self, level, mask, best=False, note=False):
@@ -184,9 +200,9 @@ class Case:
         path = os.path.join(directory, self.name + ".txt")
         with open(path, "w") as handle:
             handle.write("\n".join(self.lines) + "\n")
-        print("%-18s %6d lines %5d candidates %7d bins  copies full %d dirty %d" % (
-            self.name, len(self.lines), self.candidates, self.bins,
-            self.shadow.copies["full"], self.shadow.copies["dirty"]))
+        print("%-18s %6d lines %5d candidates %7d bins  copies full %d dirty %d, COPIED reads %d" % (
+            self.name, len(self.lines), self.candidates, self.bins, self.shadow.copies["full"],
+            self.shadow.copies["dirty"], sum(line.startswith("axi_read 01c") for line in self.lines)))
 
 
 class Syntax:
@@ -236,8 +252,14 @@ def spread_bins(generator, count, level, number):
 
 
 def read_counters(case):
-    for address in (ADDRESS_STATUS, ADDRESS_ERROR, ADDRESS_BINS, ADDRESS_COMMANDS):
+    for address in SETTLED_ONLY:
         case.axi_read(address)
+    case.sync()
+
+
+def read_copied(case):
+    case.sync()
+    case.axi_read(ADDRESS_COPIED)
     case.sync()
 
 
@@ -253,9 +275,9 @@ def case_workload():
     from_best = False
     for visit in range(7):
         for sibling in range(2 if visit % 2 else 3):
-            # restore the last winner after the other lanes, because its full copy re-roots the store
+            # restore the lanes one at a time
             if sibling == 1:
-                for lane in sorted(range(N_LANES), key=lambda lane: lane == winner):
+                for lane in range(N_LANES):
                     case.restore(level, 1 << lane)
             elif visit or sibling:
                 case.restore(level, ALL_LANES, best=from_best and not sibling)
@@ -273,8 +295,8 @@ def case_workload():
         elif level < LEVELS - 1:
             case.save_entry(level + 1, winner)
             level += 1
+        read_copied(case)
 
-    case.sync()
     read_counters(case)
     case.sync()
     return case
@@ -348,6 +370,7 @@ def tree_node(case, syntax, level):
         rates.append(case.cand(lane, syntax.candidate(case.random.randint(40, 150), level, lane)))
     best_rate = min(rates)
     case.commit(level, rates.index(best_rate))
+    read_copied(case)
     if level == LEVELS - 1:
         return best_rate
 
@@ -363,6 +386,7 @@ def tree_node(case, syntax, level):
     sibling = [case.cand(lane, syntax.candidate(case.random.randint(40, 150), level + 1, lane)) for lane in (4, 5)]
     case.commit(level + 1, 4 + sibling.index(min(sibling)))
     split_rate += min(sibling)
+    read_copied(case)
 
     # return up a level
     case.comment("return to level %d" % level)
@@ -370,6 +394,7 @@ def tree_node(case, syntax, level):
     if split_rate < best_rate:
         case.commit(level, 3)
         best_rate = split_rate
+    read_copied(case)
     return best_rate
 
 
@@ -384,13 +409,64 @@ def case_treewalk():
             case.save_entry(0, 0)
         case.comment("CTU %d" % ctu)
         tree_node(case, syntax, 0)
-    case.sync()
     read_counters(case)
     case.sync()
     return case
 
 
 # broadcast
+def aimed_candidate(case, syntax, lane, words, level, number, count=24):
+    # draw most contexts from the given words, so that the rate depends on them
+    pool = [word for word in range(WORDS) if words >> word & 1] or list(range(WORDS))
+    contexts = []
+    for _ in range(count):
+        if case.random.random() < 0.75:
+            contexts.append(2 * case.random.choice(pool) + case.random.randrange(2))
+        else:
+            contexts.append(case.random.randrange(256))
+    bins = [make_bin(ctx, syntax.value(ctx), level, number, 0) for ctx in contexts]
+    bins[-1] |= 1
+    return case.cand(lane, bins)
+
+
+def restore_aimed(case, syntax, level, lanes, best=False):
+    # price the words that the store's own dirty bits had to bring in
+    before = {lane: case.shadow.dirty[case.shadow.lane_object(lane)] for lane in lanes}
+    source = case.shadow.best_object(level) if best else case.shadow.entry_object(level)
+    case.restore(level, sum(1 << lane for lane in lanes), best=best, note=True)
+    rates = []
+    for lane in lanes:
+        rates.append(aimed_candidate(case, syntax, lane, case.shadow.dirty[source] & ~before[lane], level, lane))
+    return rates
+
+
+def dirty_chain(case, syntax):
+    case.comment("one full copy into every store")
+    for level in range(LEVELS):
+        if level:
+            case.save_entry(level, 0, note=True)
+        case.commit(level, 0, note=True)
+    read_copied(case)
+
+    # descend through COMMIT, RESTORE_BEST, SAVE_ENTRY and RESTORE_ENTRY
+    for level in range(LEVELS):
+        case.comment("dirty copies at level %d" % level)
+        rates = restore_aimed(case, syntax, level, (0, 1, 2))
+        case.commit(level, rates.index(min(rates)), note=True)
+        restore_aimed(case, syntax, level, (3, 4), best=True)
+        if level < LEVELS - 1:
+            case.save_entry(level + 1, 3, note=True)
+        read_copied(case)
+
+    # climb back, committing each child's result into its parent's best store
+    for level in range(LEVELS - 1, 0, -1):
+        case.comment("dirty copies returning to level %d" % (level - 1))
+        restore_aimed(case, syntax, level, (0, 5), best=True)
+        case.commit(level - 1, 5, note=True)
+        restore_aimed(case, syntax, level - 1, (1, 2), best=True)
+        read_copied(case)
+
+
 def case_broadcast():
     case = Case("broadcast", 404)
     syntax = Syntax(case.random)
@@ -402,11 +478,13 @@ def case_broadcast():
         for lane in range(N_LANES):
             case.cand(lane, syntax.candidate(case.random.randint(10, 30), 0, lane, own_groups=0))
         case.restore(0, ALL_LANES, note=True)
+        read_copied(case)
 
     # touch every word
     for lane in range(N_LANES):
         case.cand(lane, spread_bins(case.random, 256, 0, lane))
     case.restore(0, ALL_LANES, note=True)
+    read_copied(case)
 
     # restore subsets with mixed tags
     for lane in range(N_LANES):
@@ -414,6 +492,7 @@ def case_broadcast():
     case.restore(0, 0x05, note=True)
     case.commit(1, 2, note=True)
     case.restore(1, 0x0C, best=True, note=True)
+    read_copied(case)
     for lane in (2, 3):
         case.cand(lane, syntax.candidate(case.random.randint(10, 40), 1, lane, own_groups=0))
     case.restore(1, 0x0C, best=True, note=True)
@@ -421,6 +500,7 @@ def case_broadcast():
     case.commit(1, 3, note=True)
     case.restore(1, 0x0C, best=True, note=True)
     case.restore(1, 0x3C, best=True, note=True)
+    read_copied(case)
     for lane in range(2, N_LANES):
         case.cand(lane, syntax.candidate(case.random.randint(10, 60), 1, lane, own_groups=2))
     case.restore(1, 0x3C, best=True, note=True)
@@ -429,9 +509,10 @@ def case_broadcast():
         if case.model.state[lane] == 1:
             case.cand(lane, syntax.candidate(case.random.randint(10, 60), case.model.level[lane], lane))
     case.restore(0, ALL_LANES, note=True)
-    case.sync()
+    read_copied(case)
+
+    dirty_chain(case, syntax)
     read_counters(case)
-    case.sync()
     return case
 
 
@@ -451,7 +532,26 @@ def case_slices():
         for lane in range(N_LANES):
             case.cand(lane, syntax.candidate(150, 0, lane))
         case.commit(0, 1)
+        read_copied(case)
+
+    # rewrite entry[0] under lanes whose other words still hold the last slice
+    for qp, count in ((45, WORDS), (12, 5)):
+        case.comment("init writes of %d words between two restores of the same lanes" % count)
+        case.restore(0, 0x0F, note=True)
+        for lane in range(4):
+            case.cand(lane, syntax.candidate(20, 0, lane, own_groups=1))
+        read_copied(case)
+        case.axi_write(ADDRESS_SLICE_QP, qp)
+        clean = ALL_WORDS
+        for lane in range(4):
+            clean &= ~case.shadow.dirty[case.shadow.lane_object(lane)]
+        words = [word for word in range(WORDS) if count == WORDS or clean >> word & 1]
+        rewritten = changed_init_words(case, qp, case.random.sample(words, count))
         case.sync()
+        case.restore(0, 0x0F, note=True)
+        for lane in range(4):
+            aimed_candidate(case, syntax, lane, rewritten & clean, 0, lane, 40)
+        read_copied(case)
 
     # check the QP field width and strobes
     case.axi_write(ADDRESS_SLICE_QP, 0xABCDEF45)
@@ -464,8 +564,24 @@ def case_slices():
         case.cand(lane, spread_bins(case.random, 256, 0, lane))
     case.sync()
     read_counters(case)
-    case.sync()
     return case
+
+
+def changed_init_words(case, qp, words):
+    # draw init values until the word changes, so that a stale copy of it shows in the rates
+    rewritten = 0
+    for word in sorted(words):
+        old = case.shadow.entry(0)[word]
+        for _ in range(8):
+            data = case.random.getrandbits(32) & 0x0F3F0F3F
+            probe = Porphyry(N_LANES)
+            probe.axi_write(ADDRESS_SLICE_QP, qp)
+            probe.axi_write(ADDRESS_INIT, data)
+            if probe.entry(0)[0] != old:
+                break
+        case.axi_write(ADDRESS_INIT + 4 * word, data)
+        rewritten |= 1 << word
+    return rewritten
 
 
 # backpressure
@@ -526,12 +642,21 @@ def case_errors():
     case.axi_write(ADDRESS_SCRATCH, 0x11223344, 0x5)
     case.axi_read(ADDRESS_SCRATCH)
     read_counters(case)
-    for address in (ADDRESS_STATUS, ADDRESS_BINS, ADDRESS_COMMANDS):
+    for address in (ADDRESS_STATUS, ADDRESS_BINS, ADDRESS_COMMANDS, ADDRESS_COPIED):
         case.axi_write(address, 0xFFFFFFFF)
     read_counters(case)
 
+    case.comment("write and read in the same cycle, write served first")
+    case.axi_write_read(ADDRESS_SCRATCH, 0x0BADCAFE, 0xF, ADDRESS_SCRATCH)
+    case.axi_write_read(ADDRESS_SCRATCH, 0x77665544, 0x6, ADDRESS_SCRATCH)
+    case.axi_write_read(ADDRESS_SLICE_QP, 0x0000002D, 0xF, ADDRESS_SLICE_QP)
+    case.axi_write_read(ADDRESS_SLICE_QP, 0x00000013, 0x1, ADDRESS_SLICE_QP)
+    case.axi_write_read(ADDRESS_SCRATCH, 0xFFFFFFFF, 0x0, ADDRESS_ID)
+    case.axi_write_read(ADDRESS_SLICE_QP, 0x00000020, 0xF, ADDRESS_SCRATCH)
+    case.axi_write_read(ADDRESS_SCRATCH, 0x00000000, 0xF, ADDRESS_SLICE_QP)
+
     case.comment("decode errors")
-    for address in (0x01C, 0x020, 0x3FC, 0x600, 0xFFC):
+    for address in (0x020, 0x3FC, 0x600, 0xFFC):
         case.axi_write(address, 0xFFFFFFFF)
         case.axi_read(address)
 
@@ -816,7 +941,7 @@ def case_random():
                 case.axi_write(ADDRESS_ERROR, generator.choice((0xFFFFFFFF, 0x1, 0x2, 0xFF00, 0x0300)))
                 case.sync()
         elif choice < 0.95:
-            case.sync()
+            read_copied(case)
             for _ in range(generator.randint(1, 8)):
                 word = generator.randrange(WORDS)
                 case.axi_write(ADDRESS_INIT + 4 * word, generator.getrandbits(32) & 0x0F3F0F3F)
@@ -866,6 +991,116 @@ def case_saturation():
     return case
 
 
+# version manager faults that the cases must catch
+class InitKeepsTag(Porphyry):
+    def init_write(self, word, data):
+        tag = self.tag[self.entry_object(0)]
+        Porphyry.init_write(self, word, data)
+        self.tag[self.entry_object(0)] = tag
+
+
+class StoreDirtyMisplaced(Porphyry):
+    # A copy into a store leaves that store's dirty bits alone and writes them into another store.
+    def wrong_store(self, store):
+        return store ^ 1
+
+    def copy_words(self, source, destinations):
+        kept = {obj: self.dirty[obj] for obj in destinations if obj >= self.n_lanes}
+        moved = Porphyry.copy_words(self, source, destinations)
+        for obj, dirty in kept.items():
+            wrong = self.n_lanes + self.wrong_store(obj - self.n_lanes)
+            self.dirty[wrong] = self.dirty[obj]
+            self.dirty[obj] = dirty
+        return moved
+
+
+class StoreDirtyNextLevel(StoreDirtyMisplaced):
+    def wrong_store(self, store):
+        return (store + 2) % (2 * LEVELS)
+
+
+class ExtraLaneDirty(Porphyry):
+    def accept_bin(self, lane, payload):
+        result = Porphyry.accept_bin(self, lane, payload)
+        self.dirty[self.lane_object(lane)] |= 1 << ((payload >> 9 & 0x7F) ^ 1)
+        return result
+
+
+class UnionWrongLane(Porphyry):
+    # Each destination lane adds the next lane's dirty bits to the union instead of its own.
+    def copy_words(self, source, destinations):
+        wrong = {obj: self.dirty[(obj + 1) % self.n_lanes] for obj in destinations if obj < self.n_lanes}
+        for obj, dirty in wrong.items():
+            self.dirty[obj] = dirty
+        return Porphyry.copy_words(self, source, destinations)
+
+
+class SourceTagDropped(Porphyry):
+    def copy_words(self, source, destinations):
+        moved = Porphyry.copy_words(self, source, destinations)
+        if source < self.n_lanes:
+            self.tag[source] = None
+        return moved
+
+
+COPY_CASES = ("workload", "treewalk", "broadcast", "slices", "random")
+INIT_ROUNDS = ("init writes of 128 words", "init writes of 5 words")
+CHAIN = "dirty copies at level 0"
+
+# each fault, and the cases, sections from a marked line and outputs that must show it
+MUTANTS = [
+    (Porphyry, "no fault", [(name, None, None) for name in COPY_CASES]),
+    (InitKeepsTag, "init write keeps the tag of entry[0]", [("slices", INIT_ROUNDS[0], "rate"),
+                                                            ("slices", INIT_ROUNDS[1], "rate")]),
+    (StoreDirtyMisplaced, "store dirty bits written to the other store", [("broadcast", CHAIN, "rate")]),
+    (StoreDirtyNextLevel, "store dirty bits written to the next level", [("broadcast", CHAIN, "rate")]),
+    (ExtraLaneDirty, "extra dirty bit on every stored update", [(name, None, "COPIED") for name in COPY_CASES]),
+    (UnionWrongLane, "union takes the next lane's dirty bits", [(name, None, "any") for name in COPY_CASES]),
+    (SourceTagDropped, "COMMIT and SAVE_ENTRY drop the lane's tag", [(name, None, "COPIED") for name in COPY_CASES]),
+]
+
+
+def replay(case, model_class, start_line):
+    # Run the fault-free model up to the marked line, so that the section alone must show the fault.
+    model = Porphyry(N_LANES, tags=True)
+    for line, method, args, expected in case.calls:
+        if line >= start_line:
+            model.__class__ = model_class
+        try:
+            got = getattr(model, method)(*args)
+        except ModelError:
+            return line, "unknown word"
+        if got == expected:
+            continue
+        if method == "stream":
+            return line, "rate"
+        if method == "axi_read" and args[0] == ADDRESS_COPIED:
+            return line, "COPIED"
+        return line, method
+    return None
+
+
+def check_mutants(cases):
+    failures = 0
+    for model_class, fault, required in MUTANTS:
+        for name, marker, kind in required:
+            if name not in cases:
+                continue
+            case = cases[name]
+            start_line = 0
+            if marker:
+                start_line = next(number for number, line in enumerate(case.lines, 1) if marker in line)
+            caught = replay(case, model_class, start_line)
+            if kind is None:
+                passed = caught is None
+            else:
+                passed = caught is not None and kind in ("any", caught[1])
+            failures += not passed
+            print("%-44s %-10s from line %-4d %-4s %s" % (fault, name, start_line, "ok" if passed else "FAIL",
+                                                        "line %d, %s" % caught if caught else "not seen"))
+    return failures
+
+
 CASES = [case_workload, case_hazards, case_treewalk, case_broadcast, case_slices,
          case_backpressure, case_errors, case_init_during_copy, case_core_reset,
          case_axi_reset, case_random, case_saturation]
@@ -877,14 +1112,20 @@ def main():
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
 
+    cases = {}
     for build in CASES:
         name = build.__name__[len("case_"):]
         if arguments.cases and name not in arguments.cases:
             continue
         print("generating %s" % name, flush=True)
         os.makedirs(arguments.output, exist_ok=True)
-        build().write(arguments.output)
-    return 0
+        cases[name] = build()
+        cases[name].write(arguments.output)
+
+    print("replaying the copy cases against faulty version managers", flush=True)
+    failures = check_mutants(cases)
+    print("mutant check %s" % ("PASS" if failures == 0 else "FAIL (%d)" % failures))
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

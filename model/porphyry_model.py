@@ -20,6 +20,7 @@ ADDRESS_STATUS = 0x00C
 ADDRESS_ERROR = 0x010
 ADDRESS_BINS = 0x014
 ADDRESS_COMMANDS = 0x018
+ADDRESS_COPIED = 0x01C
 ADDRESS_INIT = 0x400
 
 COST = table()
@@ -91,9 +92,11 @@ class Porphyry:
     off the traffic that was writing it, and reading such a word into a
     bin raises ModelError, so that a case never relies on it.
 
-    With tags=True every copy moves only the words that the base tags and
-    dirty bits select, as the hardware does, and the destinations keep
-    their other words. The outputs must not differ from tags=False.
+    The base tags and dirty bits are kept in both modes, because COPIED
+    counts the words that they select. With tags=True a copy moves only
+    those words, as the hardware does, and the destinations keep their
+    other words. With tags=False it moves all 128. The outputs must not
+    differ between the two.
     """
 
     def __init__(self, n_lanes=6, tags=False):
@@ -102,7 +105,7 @@ class Porphyry:
         self.scratch = 0
         self.lanes = [[None] * WORDS for _ in range(n_lanes)]
         self.stores = [[None] * WORDS for _ in range(2 * LEVELS)]
-        self.copies = {"full": 0, "dirty": 0, "words": 0}
+        self.copies = {"full": 0, "dirty": 0, "roots": 0, "words": 0}
         self.reset_core(clean=True)
 
     # number lanes first, then entry[d] and best[d]
@@ -138,6 +141,7 @@ class Porphyry:
         self.error = 0
         self.bins = 0
         self.commands = 0
+        self.copied = 0
         objects = self.n_lanes + 2 * LEVELS
         self.tag = [None] * objects
         self.dirty = [0] * objects
@@ -220,23 +224,36 @@ class Porphyry:
         return [lane for lane in range(self.n_lanes) if mask >> lane & 1]
 
     def copy(self, source, destinations):
+        moved = self.copy_words(source, destinations)
+        count = bin(moved).count("1")
+        self.copies["words"] += count
+        self.copied = (self.copied + count) & 0xFFFFFFFF
         if not self.tags:
             moved = ALL_WORDS
-        else:
-            moved = self.copy_words(source, destinations)
         words = self.contents(source)
         for destination in destinations:
             target = self.contents(destination)
             for address in range(WORDS):
                 if moved >> address & 1:
                     target[address] = words[address]
-        self.copies["words"] += bin(moved).count("1")
 
     def copy_words(self, source, destinations):
         tag = self.tag[source]
         full = tag is None or any(self.tag[destination] != tag for destination in destinations)
+
+        # select the words
         if full:
             self.copies["full"] += 1
+            moved = ALL_WORDS
+        else:
+            self.copies["dirty"] += 1
+            moved = self.dirty[source]
+            for destination in destinations:
+                moved |= self.dirty[destination]
+
+        # make the source a root
+        if tag is None:
+            self.copies["roots"] += 1
             inside = set(destinations) | {source}
             for obj in range(len(self.tag)):
                 if obj not in inside and self.tag[obj] == source:
@@ -244,12 +261,9 @@ class Porphyry:
             for obj in inside:
                 self.tag[obj] = source
                 self.dirty[obj] = 0
-            return ALL_WORDS
+            return moved
 
-        self.copies["dirty"] += 1
-        moved = self.dirty[source]
-        for destination in destinations:
-            moved |= self.dirty[destination]
+        # hand on the source's tag and dirty bits
         for destination in destinations:
             self.tag[destination] = tag
             self.dirty[destination] = self.dirty[source]
@@ -264,7 +278,7 @@ class Porphyry:
             self.slice_qp = (self.slice_qp & ~mask | data & mask) & 0x3F
         elif address == ADDRESS_ERROR:
             self.error &= ~(data & mask)
-        elif address in (ADDRESS_ID, ADDRESS_STATUS, ADDRESS_BINS, ADDRESS_COMMANDS):
+        elif address in (ADDRESS_ID, ADDRESS_STATUS, ADDRESS_BINS, ADDRESS_COMMANDS, ADDRESS_COPIED):
             pass
         elif ADDRESS_INIT <= address < ADDRESS_INIT + 4 * WORDS and address % 4 == 0:
             if strobe != 0xF:
@@ -289,6 +303,8 @@ class Porphyry:
             return self.bins, OKAY
         if address == ADDRESS_COMMANDS:
             return self.commands, OKAY
+        if address == ADDRESS_COPIED:
+            return self.copied, OKAY
         if ADDRESS_INIT <= address < ADDRESS_INIT + 4 * WORDS and address % 4 == 0:
             return 0, SLVERR
         return 0, DECERR
@@ -338,7 +354,7 @@ def random_traffic(model, generator, steps):
 
 
 def overwrite_traffic(model, generator, steps):
-    # A dirty COMMIT into best[0] followed by a dirty RESTORE_BEST only stays right through step 4.
+    # A COMMIT into best[0] followed by a dirty RESTORE_BEST only stays right through step 4.
     model.command(make_command(RESTORE_ENTRY, 0, mask=0x01))
     model.command(make_command(COMMIT, 0, lane=0))
     model.command(make_command(RESTORE_BEST, 0, mask=0x06))
@@ -348,9 +364,21 @@ def overwrite_traffic(model, generator, steps):
     return [model.lanes + model.stores]
 
 
-def compare_tags(seed, traffic=random_traffic, steps=3000):
+def chain_traffic(model):
+    # Only the first copy roots entry[0], so every later copy that meets equal tags is a dirty one.
+    model.command(make_command(RESTORE_ENTRY, 0, mask=0x01))
+    model.stream(0, [make_bin(20, 1, 0, 0, 0), make_bin(40, 0, 0, 0, 1)])
+    model.command(make_command(SAVE_ENTRY, 1, lane=0))
+    model.command(make_command(RESTORE_ENTRY, 1, mask=0x06))
+    model.command(make_command(RESTORE_ENTRY, 0, mask=0x02))
+    model.command(make_command(COMMIT, 1, lane=2))
+    model.command(make_command(RESTORE_BEST, 1, mask=0x03))
+    return model.axi_read(ADDRESS_COPIED)
+
+
+def compare_tags(seed, traffic=random_traffic, steps=3000, model_class=None):
     import random
-    plain, tagged = Porphyry(), Porphyry(tags=True)
+    plain, tagged = Porphyry(), (model_class or Porphyry)(tags=True)
     for model in (plain, tagged):
         for word in range(WORDS):
             model.axi_write(ADDRESS_INIT + 4 * word, random.Random(word).getrandbits(32))
@@ -404,26 +432,46 @@ def self_check():
     check("restore of lane 6", model.command(make_command(RESTORE_ENTRY, 0, mask=0x40)), "bad_command")
     check("ERROR after both", model.axi_read(ADDRESS_ERROR), (3, OKAY))
 
+    # count copied words by hand: four full copies and two of the words 10 and 20
+    check("COPIED after the first restore", model.axi_read(ADDRESS_COPIED), (128, OKAY))
+    check("write to COPIED ignored", (model.axi_write(ADDRESS_COPIED, 5), model.copied), (OKAY, 128))
+    model.reset_core()
+    check("COPIED after a core reset", model.axi_read(ADDRESS_COPIED), (0, OKAY))
+    for word in range(WORDS):
+        model.axi_write(ADDRESS_INIT + 4 * word, word)
+    check("COPIED over a chain of copies", chain_traffic(model), (4 * 128 + 2 + 2, OKAY))
+
     # compare tags with plain arrays, and catch a tag model without step 4
     same, copies = compare_tags(1)
     check("tags match plain arrays on random traffic", same, True)
-    print("    copies: %d full, %d dirty" % (copies["full"], copies["dirty"]))
+    print("    copies: %d full, %d dirty, %d roots" % (copies["full"], copies["dirty"], copies["roots"]))
     same, copies = compare_tags(1, overwrite_traffic)
     check("tags match plain arrays after an overwrite", same, True)
-    original = Porphyry.copy_words
 
-    def without_step4(self, source, destinations):
-        saved = [(self.tag[destination], self.dirty[destination]) for destination in destinations]
-        moved = original(self, source, destinations)
-        if moved != ALL_WORDS:
-            for destination, (tag, dirty) in zip(destinations, saved):
-                self.tag[destination], self.dirty[destination] = tag, dirty
-        return moved
+    # break step 4 and the root rule, and see both caught
+    class WithoutStep4(Porphyry):
+        def copy_words(self, source, destinations):
+            saved = [(self.tag[destination], self.dirty[destination]) for destination in destinations]
+            rooted = self.tag[source] is None
+            moved = Porphyry.copy_words(self, source, destinations)
+            if not rooted:
+                for destination, (tag, dirty) in zip(destinations, saved):
+                    self.tag[destination], self.dirty[destination] = tag, dirty
+            return moved
 
-    Porphyry.copy_words = without_step4
-    same, _ = compare_tags(1, overwrite_traffic)
-    Porphyry.copy_words = original
+    class RootOnFullCopy(Porphyry):
+        def copy_words(self, source, destinations):
+            tag = self.tag[source]
+            if tag is not None and any(self.tag[destination] != tag for destination in destinations):
+                self.tag[source] = None
+            return Porphyry.copy_words(self, source, destinations)
+
+    same, _ = compare_tags(1, overwrite_traffic, model_class=WithoutStep4)
     check("tags without step 4 are caught", same, False)
+    model = RootOnFullCopy()
+    for word in range(WORDS):
+        model.axi_write(ADDRESS_INIT + 4 * word, word)
+    check("root on every full copy is caught", chain_traffic(model) == (4 * 128 + 2 + 2, OKAY), False)
 
     print("model self-check %s" % ("PASS" if failures == 0 else "FAIL (%d)" % failures))
     return failures
