@@ -26,7 +26,8 @@ SETTINGS = $(strip $(DONT_USE) $(foreach v,$(filter-out MAKEFLAGS,$(.VARIABLES))
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: synth floorplan floorplan-stage place place-stage check-place check-floorplan check-floorplan-fails clean-flow
+.PHONY: synth floorplan floorplan-stage place place-stage check-place check-floorplan check-floorplan-fails clean-flow \
+        model cases bench mutants early picture ci
 
 # Synthesis
 synth:
@@ -49,7 +50,7 @@ floorplan-stage:
 
 # Global placement, scan stitching, repair and legalization
 place: floorplan
-	@flow/scripts/stage.sh place $(STAMPS) $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/connect_supplies.tcl -- \
+	@flow/scripts/stage.sh place $(STAMPS) $(STAMPS)/floorplan.sha flow/keep_eco_nets.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl -- \
 	  $(MAKE) --no-print-directory place-stage
 
 # The floorplan places and fixes the pins, and the stock pin placer crashes
@@ -93,3 +94,38 @@ check-floorplan-fails:
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLACE_DIR) $(BUILD)/outline.mk
+
+# Murphi models of the version commands and the lane pipeline
+model:
+	sh model/run_models.sh
+
+# Bench vectors and the RTL cost table, rebuilt from the model
+cases:
+	python3 model/cost_table.py
+	python3 model/gen_cases.py
+
+# Bench on the RTL, with the lock and design.json
+bench:
+	signoff run signoff/porphyry.toml --only lock,design,bench --out build/signoff-bench -j 4
+
+# Coverage and mutants of the bench
+mutants:
+	signoff run signoff/porphyry.toml --only coverage,mutants --out build/signoff-mutants -j 8
+
+# Constraints and taps of the placed design
+early: place
+	signoff run signoff/porphyry.toml --early $(PLACE_DIR)/porphyry.odb --out build/signoff-early -j 8
+
+# Picture of the placed design
+picture: place
+	PICTURE_ODB=$(PLACE_DIR)/porphyry.odb PICTURE_BOXES=$(PLACE_DIR)/boxes.txt \
+	  $(OPENROAD) -exit -no_splash -no_init scripts/layout_boxes.tcl
+	klayout -zz -rd boxes=$(PLACE_DIR)/boxes.txt -rd png=$(PLACE_DIR)/porphyry_place.png -r scripts/layout_picture.py
+
+# Continuous integration
+ci:
+	python3 model/cost_table.py --check
+	signoff run signoff/porphyry.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan-fails
+	signoff run signoff/porphyry.toml --early $(PLACE_DIR)/porphyry.odb --out build/signoff-early -j 8

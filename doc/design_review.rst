@@ -66,3 +66,21 @@ No. Failing case                                                 Severity Fix   
     ECO then suppresses leaves a frozen bin with another                  a match and registers the frozen flag, and the base keeps    flag per bin); not built yet in the
     context's data.                                                       ``read_ctx`` and ``read_enable`` named.                      RTL, which ships without the ECO
 === ============================================================ ======== ============================================================ =====================================
+
+Found by the models
+-------------------
+
+The Murphi models (``make model``) were run on the specification before the
+version manager's RTL was accepted, and found two more cases.
+
+=== ============================================================ ======== ============================================================ =====================================
+No. Failing case                                                 Severity Fix                                                          Covered by
+=== ============================================================ ======== ============================================================ =====================================
+17  A one-bin candidate moves a lane from bound straight to      high     The check after raising the holds looks for streaming or     model ``version_commands`` (variant
+    draining in the cycle in which the hold is raised, and a              draining lanes. The RTL did so already.                      ``hold check for streaming only``
+    check for streaming lanes alone lets the copy run while its                                                                        fails)
+    bin is still in the pipeline.
+18  With the freeze ECO, a group that is unfrozen while its      medium   The ECO cancels the read skip when the matching older bin    model ``lane_pipeline`` (variant
+    bins are in flight leaves a later bin that skipped its read           is frozen, and gates ``fwd_sel`` by the source bin's flag.   ``free un-freezing`` fails); the ECO
+    behind a frozen source with no bypass and no read data.                                                                            bench when the ECO is built
+=== ============================================================ ======== ============================================================ =====================================

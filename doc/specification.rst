@@ -277,10 +277,11 @@ Holding a lane
 
 Before a copy uses a lane's regfile, the version manager holds the lane, which
 drops its ``bin_ready`` from the next cycle. Because ``bin_ready`` is a
-register, the lane may still accept a first bin in the cycle in which the hold
-is raised. The version manager therefore checks the lane states one cycle after
-raising the hold. If any named lane has become streaming, it releases every
-hold and waits again. The bin wins, and the command runs after that candidate
+register, the lane may still accept a bin in the cycle in which the hold is
+raised. The version manager therefore checks the lane states after raising the
+hold. If any named lane has become streaming or draining (a candidate of one
+bin goes straight from bound to draining), it releases every hold and waits
+again. The bin wins, and the command runs after that candidate
 has drained.
 
 Base tags and dirty bits
@@ -442,17 +443,27 @@ core-side registers, written through the existing request path, so the ECO adds
 no path between the clocks. In each lane it adds:
 
 * a compare of the stage-1 bin's ``ctx[7:4]`` (net ``read_ctx``) with the
-  group, which forces ``read_enable`` on a match and is registered as the
-  bin's frozen flag;
-* a two-input gate on ``store_we`` and one on ``fwd_sel``, both fed by the
-  registered frozen flag.
+  group, registered with the bin as its frozen flag;
+* a gate on ``store_we``, fed by the stage-4 bin's own frozen flag;
+* a two-input gate on ``fwd_sel``, fed by the frozen flag of the stage-4 bin,
+  which is the source of the forward;
+* a gate on ``read_enable`` that cancels the read skip when the bin is frozen
+  or when the older bin that it matches is frozen.
 
 A frozen bin therefore reads the regfile, is priced from the unchanged state,
-and neither stores nor forwards its update. Since a bin and its source share a
-context, and so a group, every bin after a frozen bin on the same context is
-frozen too and reads the array. The base keeps 50 ps of setup slack on the
-update loop, free sites near each lane's update logic, and writes its scan
-chain order, so that the ECO can stitch its flops into the nearest chain.
+and neither stores nor forwards its update. The last rule matters when the
+group or the enable changes while bins are in flight: a bin that is not frozen
+behind a frozen bin on the same context must read the array, because no
+bypass carries the frozen bin's state. The lane pipeline model checks all
+three gates, and fails when ``fwd_sel`` is gated by the stage-3 bin's own flag
+or when the read skip ignores a frozen source.
+
+The base keeps the nets ``fwd_sel``, ``store_we``, ``read_enable`` and
+``read_ctx`` named through the flow (the placer would otherwise remove the
+synthesis buffer that carries the name of ``fwd_sel``), keeps 50 ps of setup
+slack on the update loop, leaves free sites near each lane's update logic, and
+writes its scan chain order, so that the ECO can stitch its flops into the
+nearest chain.
 
 Floorplan
 ---------

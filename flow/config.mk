@@ -51,6 +51,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY        = 0.65
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/keep_eco_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
