@@ -16,21 +16,37 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
-# Report the worst path through each lane's forward select
+# Report the worst loop path of each lane: from the forward select and the
+# forward register back to the forward register
 set worst 1e9
-foreach net [get_nets -hierarchical *fwd_sel*] {
-  set path [lindex [find_timing_paths -through $net -path_delay max] 0]
+for {set lane 0} {1} {incr lane} {
+  set sources [get_cells -quiet "g_lane\[$lane\].u_lane.fwd_sel* g_lane\[$lane\].u_lane.forward_state*"]
+  set sinks [get_cells -quiet "g_lane\[$lane\].u_lane.forward_state*"]
+  if {[llength $sources] == 0} {
+    break
+  }
+  if {[llength $sinks] == 0} {
+    puts "loop: lane $lane has no forward register"
+    exit 1
+  }
+  set path [lindex [find_timing_paths -from $sources -to $sinks -path_delay max] 0]
   if {$path eq ""} {
-    puts "loop: no path through [get_full_name $net]"
+    puts "loop: lane $lane has no path through its loop"
     exit 1
   }
   set slack [get_property $path slack]
-  puts [format "loop: %-40s slack %7.1f ps" [get_full_name $net] $slack]
+  puts [format "loop: lane %d slack %7.1f ps" $lane $slack]
   set worst [expr {min($worst, $slack)}]
 }
-if {$worst == 1e9} {
-  puts "loop: no fwd_sel net found"
+if {$lane == 0} {
+  puts "loop: no lane found"
   exit 1
 }
-puts [format "loop: worst slack %.1f ps (at least 50 ps must be left for the freeze qualifier)" $worst]
-report_checks -through [lindex [get_nets -hierarchical *fwd_sel*] 0] -path_delay max -fields {slew cap fanout}
+puts [format "loop: worst slack %.1f ps over %d lanes, against the 50 ps kept for the freeze qualifier" $worst $lane]
+report_checks -from [get_cells "g_lane\[0\].u_lane.fwd_sel* g_lane\[0\].u_lane.forward_state*"] \
+  -to [get_cells "g_lane\[0\].u_lane.forward_state*"] -path_delay max -fields {fanout cap slew}
+if {$worst < 50} {
+  puts "loop: FAIL"
+  exit 1
+}
+puts "loop: PASS"
