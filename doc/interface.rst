@@ -104,8 +104,8 @@ Command                                     Outcome
 =========================================== =================================================
 level above 5                               dropped, ``ERROR.bad_command`` set
 restore with an empty mask                  dropped, ``ERROR.bad_command`` set
-restore with a mask bit at or above ``N``   dropped, ``ERROR.bad_command`` set
-COMMIT or SAVE_ENTRY, ``lane`` at or above N dropped, ``ERROR.bad_command`` set
+restore with a mask bit at or above ``N``   dropped, ``ERROR.bad_command`` set (only below 8 lanes)
+COMMIT or SAVE_ENTRY, ``lane`` at or above N dropped, ``ERROR.bad_command`` set (only below 8 lanes)
 COMMIT or SAVE_ENTRY naming an idle lane    dropped, ``ERROR.idle_lane`` set
 any command naming a streaming lane         waits until that lane is done
 =========================================== =================================================

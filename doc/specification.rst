@@ -34,8 +34,8 @@ Result merge                 ``result_merge``     age order of the lanes' result
 ============================ ==================== ===============================================
 
 ``N_LANES`` is a parameter of the top from 4 to 8. It was chosen at the first
-synthesis to bring the design nearest 50,000 instances, and the value in
-force is recorded in ``runs/``. SRAMs, clock gates and reset synchronizers are
+synthesis to bring the design nearest 50,000 instances, which gave 8 lanes and
+20 macros (``runs/lane-count.rst``). SRAMs, clock gates and reset synchronizers are
 instantiated only through the wrappers ``sram_regfile``, ``sram_store``,
 ``clock_gate`` and ``reset_sync``.
 
@@ -426,8 +426,8 @@ port clocked every cycle draws 2.69 mW at 1 GHz. Each macro clock pin has its
 own clock gate (``clock_gate`` inside ``sram_regfile`` and ``sram_store``),
 enabled only in cycles that access the port. Read skip, write combining and
 the copy engine's pacing reduce the accesses. On an all-distinct-context stream
-a lane reads and writes every cycle, about 5.4 mW against the 3.0 mW budget,
-which the Liberty makes unreachable. The project reports each macro's power on
+a lane reads and writes every cycle, about 5.4 mW of clock-pin energy alone
+against the 3.0 mW budget, which the Liberty makes unreachable. The project reports each macro's power on
 the workload and on that stream against its budget.
 
 Both macro views are typical-only and the kit ships no usable behavioural
@@ -474,7 +474,9 @@ each band's height sized from its cell area at no more than 65% density.
 
 1. Lane band. Lanes stand side by side from west to east. Each lane's regfile
    is at the east side of its strip in orientation N, pins facing west into the
-   lane's logic. Bin ports enter on the west edge.
+   lane's logic. Bin ports enter on the west edge. At 8 lanes the strips still
+   fit one row, because the outline grows with the cell area, so each strip
+   is about 22 um wide, of which 8.36 um is the regfile.
 2. Spine, across the die above the lane band, with the copy bus, dirty bits,
    command decoder and the context initializer. The result merge and the
    commit interface are at its east end.

@@ -7,7 +7,7 @@ FLOW_DIR    := $(PROJECT_DIR)/flow
 export DESIGN_NAME     = porphyry
 export DESIGN_NICKNAME = porphyry
 export PLATFORM        = asap7
-export N_LANES        ?= 6
+export N_LANES        ?= 8
 
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/porphyry_pkg.sv \
                         $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))

@@ -12,7 +12,7 @@ from porphyry_model import (
     RESTORE_BEST, RESTORE_ENTRY, SAVE_ENTRY, WORDS, ModelError, Porphyry,
     bin_cost, make_bin, make_command, split_command)
 
-N_LANES = 6
+N_LANES = 8
 ALL_LANES = (1 << N_LANES) - 1
 ALL_WORDS = (1 << WORDS) - 1
 SETTLED_ONLY = (ADDRESS_STATUS, ADDRESS_ERROR, ADDRESS_BINS, ADDRESS_COMMANDS, ADDRESS_COPIED)
@@ -382,8 +382,10 @@ def tree_node(case, syntax, level):
     # descend into the first child, then price the second as a leaf
     split_rate += tree_node(case, syntax, level + 1)
     case.comment("sibling at level %d" % (level + 1))
-    case.restore(level + 1, 0x30, best=True)
-    sibling = [case.cand(lane, syntax.candidate(case.random.randint(40, 150), level + 1, lane)) for lane in (4, 5)]
+    sibling_lanes = range(4, N_LANES)
+    case.restore(level + 1, ALL_LANES & ~0x0F, best=True)
+    sibling = [case.cand(lane, syntax.candidate(case.random.randint(40, 150), level + 1, lane))
+               for lane in sibling_lanes]
     case.commit(level + 1, 4 + sibling.index(min(sibling)))
     split_rate += min(sibling)
     read_copied(case)
@@ -499,12 +501,12 @@ def case_broadcast():
     case.cand(3, syntax.candidate(25, 1, 3, own_groups=0))
     case.commit(1, 3, note=True)
     case.restore(1, 0x0C, best=True, note=True)
-    case.restore(1, 0x3C, best=True, note=True)
+    case.restore(1, ALL_LANES & ~0x03, best=True, note=True)
     read_copied(case)
     for lane in range(2, N_LANES):
         case.cand(lane, syntax.candidate(case.random.randint(10, 60), 1, lane, own_groups=2))
-    case.restore(1, 0x3C, best=True, note=True)
-    case.restore(0, 0x3A, note=True)
+    case.restore(1, ALL_LANES & ~0x03, best=True, note=True)
+    case.restore(0, ALL_LANES & ~0x45, note=True)
     for lane in range(N_LANES):
         if case.model.state[lane] == 1:
             case.cand(lane, syntax.candidate(case.random.randint(10, 60), case.model.level[lane], lane))
@@ -533,6 +535,11 @@ def case_slices():
             case.cand(lane, syntax.candidate(150, 0, lane))
         case.commit(0, 1)
         read_copied(case)
+
+    # Leave every word of lane 4 dirty, so that a restore of lanes 0 to 3 that
+    # takes its union from the next lane's dirty bits moves all 128 words.
+    case.restore(0, 0x10)
+    case.cand(4, spread_bins(case.random, 256, 0, 4))
 
     # rewrite entry[0] under lanes whose other words still hold the last slice
     for qp, count in ((45, WORDS), (12, 5)):
@@ -669,14 +676,16 @@ def case_errors():
     case.axi_write(ADDRESS_INIT + 4 * 8, 0xFFFFFFFF)
     case.sync()
 
+    # With eight lanes every mask bit and every lane number names a lane, so
+    # the restores and commands that named an absent lane cannot be written.
     case.comment("malformed commands")
     case.cmd(make_command(RESTORE_ENTRY, 6, mask=0x01), note=True)
     case.cmd(make_command(COMMIT, 7, lane=0), note=True)
     case.cmd(make_command(RESTORE_BEST, 0, mask=0x00), note=True)
-    case.cmd(make_command(RESTORE_ENTRY, 0, mask=0x41), note=True)
-    case.cmd(make_command(RESTORE_BEST, 1, mask=0x80), note=True)
-    case.cmd(make_command(COMMIT, 0, lane=6), note=True)
-    case.cmd(make_command(SAVE_ENTRY, 2, lane=7), note=True)
+    case.cmd(make_command(RESTORE_ENTRY, 0, mask=0x00), note=True)
+    case.cmd(make_command(RESTORE_BEST, 7, mask=0x80), note=True)
+    case.cmd(make_command(SAVE_ENTRY, 6, lane=2), note=True)
+    case.cmd(make_command(COMMIT, 6, lane=7), note=True)
     case.sync()
     read_counters(case)
     case.axi_write(ADDRESS_ERROR, 0x00000001)
@@ -686,6 +695,7 @@ def case_errors():
     case.comment("commit and save of idle lanes")
     case.commit(0, 4, note=True)
     case.save_entry(1, 5, note=True)
+    case.commit(2, 7, note=True)
     case.sync()
     read_counters(case)
     case.axi_write(ADDRESS_ERROR, 0xFFFFFFFF)
@@ -700,16 +710,17 @@ def case_errors():
     case.sync()
     read_counters(case)
 
-    case.comment("level mismatch on lanes 1 and 3")
+    case.comment("level mismatch on lanes 1, 3 and 7")
     case.restore(0, 0x0F)
     case.save_entry(2, 0, note=True)
-    case.restore(2, 0x30, note=True)
+    case.restore(2, 0xB0, note=True)
     case.sync()
     read_counters(case)
     case.cand(0, syntax.candidate(30, 0, 0))
     case.cand(1, syntax.candidate(30, 2, 1))
     case.cand(3, syntax.candidate(30, 5, 3))
     case.cand(4, syntax.candidate(30, 2, 4))
+    case.cand(7, syntax.candidate(30, 1, 7))
     case.sync()
     read_counters(case)
     case.axi_write(ADDRESS_ERROR, 0x00000200)
@@ -721,7 +732,7 @@ def case_errors():
 
     case.comment("both error kinds at once")
     case.restore(0, 0x01)
-    case.cmd(make_command(SAVE_ENTRY, 3, lane=6), note=True)
+    case.cmd(make_command(SAVE_ENTRY, 6, lane=6), note=True)
     case.cand(0, syntax.candidate(20, 4, 0))
     case.sync()
     read_counters(case)
@@ -773,7 +784,7 @@ def case_init_during_copy():
         case.axi_write(ADDRESS_INIT + 4 * word, values[WORDS - 1 - word])
     case.sync()
     case.restore(1, 0x07, best=True, note=True)
-    case.restore(0, 0x38, note=True)
+    case.restore(0, ALL_LANES & ~0x07, note=True)
     for lane in range(N_LANES):
         case.cand(lane, spread_bins(case.random, 256, case.model.level[lane], lane))
     case.sync()
@@ -835,7 +846,7 @@ def case_core_reset():
     read_counters(case)
     case.axi_read(ADDRESS_SLICE_QP)
     case.restore(0, 0x07, note=True)
-    case.restore(0, 0x38, best=True, note=True)
+    case.restore(0, ALL_LANES & ~0x07, best=True, note=True)
     for lane in range(N_LANES):
         case.cand(lane, syntax.candidate(150, 0, lane))
     case.sync()
@@ -991,6 +1002,48 @@ def case_saturation():
     return case
 
 
+# all-distinct-context stream for the macro power script
+DISTINCT_SPAN = 8
+
+
+def distinct_bins(generator, count, level, number):
+    # Take the words in a fresh order every 128 bins, and redraw an order that
+    # would bring a word back within DISTINCT_SPAN bins of its last use.
+    order = []
+    while len(order) < count:
+        words = list(range(WORDS))
+        generator.shuffle(words)
+        while set(words[:DISTINCT_SPAN]) & set(order[-DISTINCT_SPAN:]):
+            generator.shuffle(words)
+        order += words
+    bins = [make_bin(2 * word + generator.randrange(2), generator.randrange(2), level, number, 0)
+            for word in order[:count]]
+    bins[-1] |= 1
+    return bins
+
+
+def check_distinct(bins):
+    # fail on any word that comes back within DISTINCT_SPAN bins
+    for index, payload in enumerate(bins):
+        word = payload >> 9 & 0x7F
+        earlier = [other >> 9 & 0x7F for other in bins[max(0, index - DISTINCT_SPAN):index]]
+        if word in earlier:
+            raise ModelError("bin %d reuses word %d within %d bins" % (index, word, DISTINCT_SPAN))
+
+
+def case_distinct():
+    case = Case("distinct", 1313)
+    case.init_slice(32)
+    case.restore(0, ALL_LANES)
+    case.comment("every lane streams 4000 bins, no word within %d bins of its last use" % DISTINCT_SPAN)
+    for lane in range(N_LANES):
+        bins = distinct_bins(case.random, 4000, 0, lane)
+        check_distinct(bins)
+        case.cand(lane, bins)
+    case.sync()
+    return case
+
+
 # version manager faults that the cases must catch
 class InitKeepsTag(Porphyry):
     def init_write(self, word, data):
@@ -1103,7 +1156,7 @@ def check_mutants(cases):
 
 CASES = [case_workload, case_hazards, case_treewalk, case_broadcast, case_slices,
          case_backpressure, case_errors, case_init_during_copy, case_core_reset,
-         case_axi_reset, case_random, case_saturation]
+         case_axi_reset, case_random, case_saturation, case_distinct]
 
 
 def main():

@@ -1,7 +1,7 @@
 // Porphyry-CRE top level
 
 module porphyry #(
-  parameter int N_LANES = 6
+  parameter int N_LANES = 8
 ) (
   input  logic                   core_clk,
   input  logic                   axi_clk,

@@ -2,7 +2,7 @@
 
 module porphyry_tb;
 
-  localparam int N_LANES = 6;
+  localparam int N_LANES = 8;
   localparam int INITIAL_RESET_CYCLES = 16;
   localparam int LINE_TIMEOUT = 300000;
   localparam int CYCLE_LIMIT = 1000000;
