@@ -159,9 +159,11 @@ Where requests meet
 ================================================ ===========================================================
 Requests                                         Outcome
 ================================================ ===========================================================
-a command and a bin on one lane in one cycle     the bin is taken; the command holds the lane from the next
-                                                 cycle, sees it streaming, releases it and waits until the
-                                                 candidate has drained
+a command and a bin on one lane in one cycle     the bin is taken. A named lane that is not streaming is held
+                                                 from the fourth cycle after the command's acceptance, so a
+                                                 first bin offered up to three cycles after acceptance can
+                                                 still be taken. The command then sees the lane streaming,
+                                                 releases it and waits until the candidate has drained
 init write while a command copies                the init write waits until the command completes, and its
                                                  AXI response waits with it
 init write and command waiting together          the init write goes first

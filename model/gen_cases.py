@@ -2,6 +2,7 @@
 # Porphyry-CRE vector generator
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -35,6 +36,7 @@ class Case:
         self.settle_pending = False
         self.init_values = None
         self.calls = []
+        self.alternates = []
 
     # run both models
     def both(self, method, *args):
@@ -43,7 +45,32 @@ class Case:
         if first != second:
             raise ModelError("%s: %s%r gives %r plain and %r with tags" % (self.name, method, args, first, second))
         self.calls.append((len(self.lines) + 1, method, args, first))
+        self.follow_alternates(method, args, first)
         return first
+
+    # A race leaves one pair of models for each way it can go. Every later
+    # output must be the same in all of them.
+    def follow_alternates(self, method, args, expected):
+        for line, model, shadow in self.alternates:
+            for other in (model, shadow):
+                try:
+                    got = getattr(other, method)(*args)
+                except ModelError as error:
+                    got = "ModelError: %s" % error
+                if got != expected:
+                    raise ModelError("%s: %s%r gives %r, or %r if the race of line %d went the other way" % (
+                        self.name, method, args, expected, got, line))
+        self.merge_alternates()
+
+    def merge_alternates(self):
+        seen = [(model_state(self.model), model_state(self.shadow))]
+        kept = []
+        for line, model, shadow in self.alternates:
+            state = (model_state(model), model_state(shadow))
+            if state not in seen:
+                seen.append(state)
+                kept.append((line, model, shadow))
+        self.alternates = kept
 
     def compare_contents(self):
         if self.model.lanes != self.shadow.lanes or self.model.stores != self.shadow.stores:
@@ -103,12 +130,15 @@ class Case:
                 raise ModelError("%s: init write races command %04x" % (self.name, data))
 
     # commit port
-    def cmd(self, data, note=False):
+    def check_command(self, data):
         opcode, level, lane, mask = split_command(data)
         touches_entry0 = level == 0 and opcode in (RESTORE_ENTRY, SAVE_ENTRY)
         if touches_entry0 and self.init_since_sync:
             raise ModelError("%s: command %04x follows init writes without a sync" % (self.name, data))
         self.check_settled("command %04x" % data)
+
+    def cmd(self, data, note=False):
+        self.check_command(data)
         before = dict(self.shadow.copies)
         outcome = self.both("command", data)
         self.commands_since_sync.append(data)
@@ -148,6 +178,34 @@ class Case:
         self.candidates += 1
         self.bins += len(bins)
         return results[0] & ((1 << 29) - 1)
+
+    # command and first bin on one lane
+    def race(self, lane, data, offset, bins):
+        self.check_command(data)
+        self.check_settled("race on lane %d" % lane)
+        if offset < 0 or not bins[-1] & 1:
+            raise ModelError("%s: race on lane %d needs an offset and a last bin" % (self.name, lane))
+
+        # keep the models for a first bin that wins
+        winners = [(copy.deepcopy(self.model), copy.deepcopy(self.shadow))]
+        winners += [(copy.deepcopy(model), copy.deepcopy(shadow)) for _, model, shadow in self.alternates]
+        rates = self.both("race", lane, data, tuple(bins))
+        for model, shadow in winners:
+            for other in (model, shadow):
+                if other.race(lane, data, tuple(bins), bin_first=True) != rates:
+                    raise ModelError("%s: race on lane %d prices differently in another order" % (self.name, lane))
+        if rates[0] == rates[1]:
+            raise ModelError("%s: race on lane %d gives %08x either way" % (self.name, lane, rates[0]))
+        self.alternates += [(len(self.lines) + 1, model, shadow) for model, shadow in winners]
+        self.merge_alternates()
+
+        self.emit("race %d %04x %d %08x %08x %s" % (lane, data, offset, rates[0], rates[1],
+                                                    " ".join("%04x" % payload for payload in bins)))
+        self.commands_since_sync.append(data)
+        self.lanes_since_sync.add(lane)
+        self.candidates += 1
+        self.bins += len(bins)
+        return rates
 
     # timing
     def sync(self):
@@ -203,6 +261,11 @@ class Case:
         print("%-18s %6d lines %5d candidates %7d bins  copies full %d dirty %d, COPIED reads %d" % (
             self.name, len(self.lines), self.candidates, self.bins, self.shadow.copies["full"],
             self.shadow.copies["dirty"], sum(line.startswith("axi_read 01c") for line in self.lines)))
+
+
+def model_state(model):
+    return (model.lanes, model.stores, model.state, model.level, model.rate, model.slice_qp, model.error,
+            model.bins, model.commands, model.copied, model.tag, model.dirty, model.scratch)
 
 
 class Syntax:
@@ -356,9 +419,79 @@ def case_hazards():
             case.cand(lane, bins, gaps)
         case.commit(0, case.random.randrange(N_LANES))
     case.sync()
+    hazard_races(case)
     read_counters(case)
     case.sync()
     return case
+
+
+# races between a command and a first bin
+RACE_LANES = (6, 2, 5)
+RACE_ROUNDS = 6
+RACE_OFFSETS = 6
+
+
+def race_bins(case, lane, data, number, count):
+    # Draw from contexts that differ between the lane and the store that the command restores.
+    opcode, level, _, _ = split_command(data)
+    source = case.model.best(level) if opcode == RESTORE_BEST else case.model.entry(level)
+    words = case.model.lanes[lane]
+    differ = [ctx for ctx in range(256) if (words[ctx >> 1] ^ source[ctx >> 1]) >> (28 * (ctx & 1)) & 0xFFFFFFF]
+    if not differ:
+        raise ModelError("%s: lane %d already holds the store of command %04x" % (case.name, lane, data))
+
+    # redraw until the two orders price differently
+    while True:
+        pool = case.random.sample(differ, min(6, len(differ)))
+        bins = [make_bin(case.random.choice(pool), case.random.randrange(2), level, number, 0) for _ in range(count)]
+        bins[-1] |= 1
+        first, after = copy.deepcopy(case.model).race(lane, data, bins)
+        if first != after:
+            return bins
+
+
+def restore_lanes(case, lanes, from_best):
+    for best in (True, False):
+        mask = sum(1 << lane for lane, chosen in zip(lanes, from_best) if chosen == best)
+        if mask:
+            case.restore(0, mask, best=best, note=True)
+
+
+def hazard_races(case):
+    case.comment("commands that meet a first bin on their own lane")
+
+    # Rewrite some init words, so that entry[0] is made a root again and
+    # best[0] loses its tag. Each race then restores from the store whose
+    # root the lane does not carry, a full copy in either order, so COPIED
+    # does not depend on how the race went.
+    for word in sorted(case.random.sample(range(WORDS), 16)):
+        case.axi_write(ADDRESS_INIT + 4 * word, case.random.getrandbits(32) & 0x0F3F0F3F)
+    case.sync()
+    mask = sum(1 << lane for lane in RACE_LANES)
+    case.restore(0, mask, note=True)
+    case.restore(0, mask, best=True, note=True)
+    case.sync()
+
+    for round_number in range(RACE_ROUNDS):
+        case.comment("race round %d" % round_number)
+        from_best = [(round_number + index) % 2 == 0 for index in range(len(RACE_LANES))]
+        restore_lanes(case, RACE_LANES, from_best)
+        case.sync()
+
+        # race each lane with a restore from the other store
+        for index, lane in enumerate(RACE_LANES):
+            offset = (round_number + index) % RACE_OFFSETS
+            opcode = RESTORE_ENTRY if from_best[index] else RESTORE_BEST
+            data = make_command(opcode, 0, mask=1 << lane)
+            count = 1 if round_number in (3, 4) else case.random.randint(6, 24)
+            case.race(lane, data, offset, race_bins(case, lane, data, index, count))
+        case.sync()
+
+        # restore the bound store again, a full copy after either order
+        restore_lanes(case, RACE_LANES, from_best)
+        if case.alternates:
+            raise ModelError("%s: the orders of race round %d still differ" % (case.name, round_number))
+    case.sync()
 
 
 # tree walk

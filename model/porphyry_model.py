@@ -1,5 +1,7 @@
 """Porphyry-CRE reference model"""
 
+import copy
+
 from cost_table import table
 
 WORDS = 128
@@ -216,6 +218,36 @@ class Porphyry:
         self.commands = (self.commands + 1) & 0xFFFFFFFF
         return "done"
 
+    def race(self, lane, data, payloads, bin_first=False):
+        """Run a command and a candidate that reach one bound lane together.
+
+        Either the candidate's first bin is taken before the hold and the
+        command follows the candidate, or the command runs first. Returns the
+        candidate's result in both orders, bin first, and keeps the order that
+        bin_first names.
+        """
+        if self.state[lane] != BOUND:
+            raise ModelError("race on lane %d in state %d" % (lane, self.state[lane]))
+        opcode, _, named_lane, mask = split_command(data)
+        restore = opcode in (RESTORE_ENTRY, RESTORE_BEST)
+        if lane not in (self.mask_lanes(mask) if restore else [named_lane]):
+            raise ModelError("race command %04x does not name lane %d" % (data, lane))
+
+        # play both orders
+        winner = copy.deepcopy(self)
+        bin_results = winner.stream(lane, payloads)
+        bin_outcome = winner.command(data)
+        command_outcome = self.command(data)
+        command_results = self.stream(lane, payloads)
+        if bin_outcome != "done" or command_outcome != "done":
+            raise ModelError("race command %04x is dropped" % data)
+        if len(bin_results) != 1 or len(command_results) != 1:
+            raise ModelError("race candidate on lane %d must end with exactly one last bin" % lane)
+
+        if bin_first:
+            vars(self).update(vars(winner))
+        return bin_results[0], command_results[0]
+
     def drop(self, error_bit):
         self.error |= error_bit
         return "bad_command" if error_bit == 1 else "idle_lane"
@@ -431,6 +463,21 @@ def self_check():
     check("COMMIT of an idle lane", model.command(make_command(COMMIT, 0, lane=4)), "idle_lane")
     check("restore of lane 6", model.command(make_command(RESTORE_ENTRY, 0, mask=0x40)), "bad_command")
     check("ERROR after both", model.axi_read(ADDRESS_ERROR), (3, OKAY))
+
+    # race RESTORE_BEST 0 with a one-bin candidate, priced at (440, 7040) or at (585, 7331) after a COMMIT
+    def race_model(bin_first):
+        model = Porphyry()
+        for word in range(WORDS):
+            model.axi_write(ADDRESS_INIT + 4 * word, 0x00230023)
+        model.command(make_command(RESTORE_ENTRY, 0, mask=1))
+        model.stream(0, [make_bin(0, 1, 0, 0, 1)])
+        model.command(make_command(COMMIT, 0, lane=0))
+        model.command(make_command(RESTORE_ENTRY, 0, mask=1))
+        rates = model.race(0, make_command(RESTORE_BEST, 0, mask=1), [make_bin(0, 1, 0, 1, 1)], bin_first)
+        return rates, model.state[0], model.lanes[0][0] & 0x3FF
+
+    check("race with the command first", race_model(False), ((1 << 29 | 2469, 1 << 29 | 1980), DONE, 694))
+    check("race with the bin first", race_model(True), ((1 << 29 | 2469, 1 << 29 | 1980), BOUND, 585))
 
     # count copied words by hand: four full copies and two of the words 10 and 20
     check("COPIED after the first restore", model.axi_read(ADDRESS_COPIED), (128, OKAY))

@@ -21,7 +21,13 @@ module porphyry_tb;
   // low for this many cycles even while a restore of the lane is pending.
   localparam int REBIND_CYCLES = 8;
 
+  // A candidate that wins a race fills its result slot at the end of cycle 5
+  // after its last bin, and the held command cannot copy before then.
+  localparam int DRAIN_CYCLES = 6;
+
   // Case records
+  typedef class Command;
+
   class Candidate;
     int line;
     int lane;
@@ -34,6 +40,13 @@ module porphyry_tb;
     int next;
     bit started;
     int window_cycles;
+    bit race;
+    int offset;
+    logic [31:0] rate_first;
+    logic [31:0] rate_after;
+    Command race_command;
+    bit bin_first;
+    int last_accept = -1;
   endclass
 
   // Queue methods are kept inside a class because Verilator 5.046 loses
@@ -69,6 +82,8 @@ module porphyry_tb;
     logic [N_LANES-1:0] names;
     bit restore;
     int cand_guard[N_LANES];
+    Candidate race;
+    int accept_cycle = -1;
   endclass
 
   class Access;
@@ -195,6 +210,11 @@ module porphyry_tb;
   int last_naming[N_LANES];
   int previous_naming[N_LANES];
   bit last_restore[N_LANES];
+
+  // Races
+  int races_issued = 0;
+  int races_first = 0;
+  int races_after = 0;
 
   // AXI master
   Access axi_queue[$];
@@ -364,6 +384,72 @@ module porphyry_tb;
     return (address >= 12'h008 && address <= 12'h01F) || (address >= 12'h400 && address <= 12'h5FF);
   endfunction
 
+  // Queue a command and note the lanes it names
+  function automatic Command queue_command(int number, string word);
+    Command command = new;
+    logic [31:0] value;
+    logic [1:0] opcode;
+    logic [2:0] level;
+    logic [2:0] lane;
+    logic [7:0] mask;
+    value = hex_word(word);
+    command.line = number + 1;
+    command.data = value[15:0];
+    command.order = ++command_issued;
+    opcode = value[15:14];
+    level = value[13:11];
+    lane = value[10:8];
+    mask = value[7:0];
+    if (opcode <= 2'd1)
+      command.names = mask[N_LANES-1:0];
+    else
+      command.names = (int'(lane) < N_LANES) ? N_LANES'(1) << lane : '0;
+    command.restore = opcode <= 2'd1 && level <= 3'd5 && mask != 0 && (mask >> N_LANES) == 0;
+    for (int named = 0; named < N_LANES; named++) begin
+      command.cand_guard[named] = cand_issued[named];
+      if (command.names[named]) begin
+        previous_naming[named] = last_naming[named];
+        last_naming[named] = command.order;
+        last_restore[named] = command.restore;
+      end
+    end
+    command_queue.push_back(command);
+    return command;
+  endfunction
+
+  // Queue a candidate from its lane and bin tokens
+  function automatic Candidate queue_candidate(int number, string lane_word, int first);
+    Candidate candidate = new;
+    int gap = 0;
+    candidate.line = number + 1;
+    candidate.lane = decimal(lane_word);
+    if (candidate.lane >= N_LANES)
+      fail($sformatf("%s names lane %0d", words[0], candidate.lane));
+    for (int index = first; index < words.size(); index++) begin
+      if (words[index].substr(0, 0) == "w") begin
+        gap += decimal(words[index].substr(1, words[index].len() - 1));
+      end else begin
+        logic [31:0] value = hex_word(words[index]);
+        if (value > 32'hFFFF)
+          fail({"bin payload too wide: ", words[index]});
+        candidate.payloads.push_back(value[15:0]);
+        candidate.gaps.push_back(gap);
+        gap = 0;
+      end
+    end
+    if (candidate.payloads.size() == 0 || !candidate.payloads[candidate.payloads.size() - 1][0])
+      fail({words[0], " does not end with a last bin"});
+    for (int index = 0; index + 1 < candidate.payloads.size(); index++)
+      if (candidate.payloads[index][0])
+        fail({words[0], " has a last bin before its end"});
+    candidate.guard = last_naming[candidate.lane];
+    candidate.previous_guard = previous_naming[candidate.lane];
+    candidate.guard_is_restore = last_restore[candidate.lane];
+    cand_issued[candidate.lane]++;
+    lane_queue[candidate.lane].put(candidate);
+    return candidate;
+  endfunction
+
   // Queue one line
   function automatic void execute_line(int number);
     split_words(lines[number]);
@@ -372,69 +458,36 @@ module porphyry_tb;
 
     case (words[0])
       "cand": begin
-        Candidate candidate = new;
-        int gap = 0;
+        Candidate candidate;
         if (words.size() < 4)
           fail("cand needs a lane, a rate and bins");
-        candidate.line = number + 1;
-        candidate.lane = decimal(words[1]);
-        if (candidate.lane >= N_LANES)
-          fail($sformatf("cand names lane %0d", candidate.lane));
+        candidate = queue_candidate(number, words[1], 3);
         candidate.rate = hex_word(words[2]);
-        for (int index = 3; index < words.size(); index++) begin
-          if (words[index].substr(0, 0) == "w") begin
-            gap += decimal(words[index].substr(1, words[index].len() - 1));
-          end else begin
-            logic [31:0] value = hex_word(words[index]);
-            if (value > 32'hFFFF)
-              fail({"bin payload too wide: ", words[index]});
-            candidate.payloads.push_back(value[15:0]);
-            candidate.gaps.push_back(gap);
-            gap = 0;
-          end
-        end
-        if (candidate.payloads.size() == 0 || !candidate.payloads[candidate.payloads.size() - 1][0])
-          fail("cand does not end with a last bin");
-        for (int index = 0; index + 1 < candidate.payloads.size(); index++)
-          if (candidate.payloads[index][0])
-            fail("cand has a last bin before its end");
-        candidate.guard = last_naming[candidate.lane];
-        candidate.previous_guard = previous_naming[candidate.lane];
-        candidate.guard_is_restore = last_restore[candidate.lane];
-        cand_issued[candidate.lane]++;
-        lane_queue[candidate.lane].put(candidate);
       end
 
       "cmd": begin
-        Command command = new;
-        logic [31:0] value;
-        logic [1:0] opcode;
-        logic [2:0] level;
-        logic [2:0] lane;
-        logic [7:0] mask;
         expect_words(2);
-        value = hex_word(words[1]);
-        command.line = number + 1;
-        command.data = value[15:0];
-        command.order = ++command_issued;
-        opcode = value[15:14];
-        level = value[13:11];
-        lane = value[10:8];
-        mask = value[7:0];
-        if (opcode <= 2'd1)
-          command.names = mask[N_LANES-1:0];
-        else
-          command.names = (int'(lane) < N_LANES) ? N_LANES'(1) << lane : '0;
-        command.restore = opcode <= 2'd1 && level <= 3'd5 && mask != 0 && (mask >> N_LANES) == 0;
-        for (int named = 0; named < N_LANES; named++) begin
-          command.cand_guard[named] = cand_issued[named];
-          if (command.names[named]) begin
-            previous_naming[named] = last_naming[named];
-            last_naming[named] = command.order;
-            last_restore[named] = command.restore;
-          end
-        end
-        command_queue.push_back(command);
+        void'(queue_command(number, words[1]));
+      end
+
+      "race": begin
+        Command command;
+        Candidate candidate;
+        if (words.size() < 7)
+          fail("race needs a lane, a command, an offset, two rates and bins");
+        command = queue_command(number, words[2]);
+        candidate = queue_candidate(number, words[1], 6);
+        if (!command.names[candidate.lane])
+          fail($sformatf("race command %h does not name lane %0d", command.data, candidate.lane));
+        if (candidate.gaps[0] != 0)
+          fail("race starts with a gap");
+        candidate.race = 1'b1;
+        candidate.race_command = command;
+        candidate.offset = decimal(words[3]);
+        candidate.rate_first = hex_word(words[4]);
+        candidate.rate_after = hex_word(words[5]);
+        command.race = candidate;
+        races_issued++;
       end
 
       "axi_write", "axi_read": begin
@@ -703,11 +756,24 @@ module porphyry_tb;
 
   // Lane drivers
   function automatic bit may_start(int lane, Candidate candidate);
+    if (candidate.race)
+      return race_due(candidate);
     if (command_completed >= candidate.guard)
       return 1'b1;
     // After a core reset a lane is idle and refuses bins until its restore
     // binds it, so the candidate behind that restore is offered at once.
     return idle_known[lane] && candidate.guard_is_restore && command_completed >= candidate.previous_guard;
+  endfunction
+
+  // Offer a race's first bin OFFSET cycles after its command is accepted.
+  // Every earlier command has completed once the race command is accepted.
+  // cmt_ready is a register, so a command offered while it is high is
+  // accepted at this cycle's edge, and OFFSET 0 lands in that cycle.
+  function automatic bit race_due(Candidate candidate);
+    Command command = candidate.race_command;
+    if (command.accept_cycle < 0 && command_offered && command_offer == command && cmt_ready)
+      command.accept_cycle = cycle;
+    return command.accept_cycle >= 0 && cycle >= command.accept_cycle + candidate.offset;
   endfunction
 
   function automatic void drive_lanes();
@@ -844,8 +910,8 @@ module porphyry_tb;
   always @(negedge core_clk) begin
     if (!failed) begin
       advance_dispatch();
-      drive_lanes();
       drive_commands();
+      drive_lanes();
       if (axi_clk)
         drive_axi();
       drive_results();
@@ -1003,6 +1069,8 @@ module porphyry_tb;
       end
 
       bins_accepted++;
+      if (candidate.race && !candidate.started)
+        decide_race(candidate);
       candidate.started = 1'b1;
       candidate.next++;
       if (candidate.next < candidate.payloads.size()) begin
@@ -1023,6 +1091,7 @@ module porphyry_tb;
         pushed = 1'b1;
       end
       last_cycle[lane] = cycle;
+      candidate.last_accept = cycle;
       bound[lane] = 1'b0;
       cand_finished[lane]++;
       window_bins[lane] += candidate.payloads.size();
@@ -1030,6 +1099,31 @@ module porphyry_tb;
       current[lane] = null;
       lane_busy[lane] = 1'b0;
     end
+  endfunction
+
+  // Races
+  function automatic void decide_race(Candidate candidate);
+    Command command = candidate.race_command;
+    bit completed = command_completed >= command.order ||
+                    (command_running && command_active == command && cmt_ready && cycle > command.accept_cycle);
+    string winner = "bin";
+    candidate.bin_first = !completed;
+    candidate.rate = completed ? candidate.rate_after : candidate.rate_first;
+    if (completed) begin
+      winner = "command";
+      races_after++;
+    end else begin
+      races_first++;
+    end
+    $display("[%0d] line %0d race on lane %0d at offset %0d: first bin taken %0d cycles after the command, %s first",
+             cycle, candidate.line, candidate.lane, candidate.offset, cycle - command.accept_cycle, winner);
+  endfunction
+
+  function automatic void check_race_drain(Command command);
+    Candidate candidate = command.race;
+    if (candidate.last_accept < 0 || cycle < candidate.last_accept + DRAIN_CYCLES)
+      fail($sformatf("race command %h of line %0d completed before its lane drained (last bin in cycle %0d)",
+                     command.data, command.line, candidate.last_accept));
   endfunction
 
   // Commit port
@@ -1042,6 +1136,8 @@ module porphyry_tb;
                        command_active.data, command_active.line));
       commands_done++;
       command_completed = command_active.order;
+      if (command_active.race != null && command_active.race.bin_first)
+        check_race_drain(command_active);
       if (command_active.restore)
         for (int lane = 0; lane < N_LANES; lane++)
           if (command_active.names[lane]) begin
@@ -1053,6 +1149,10 @@ module porphyry_tb;
       command_running = 1'b0;
     end
     if (cmt_valid && cmt_ready && command_offered) begin
+      if (command_offer.accept_cycle >= 0 && command_offer.accept_cycle != cycle)
+        fail($sformatf("command %h of line %0d accepted in cycle %0d, not in the cycle its race expected",
+                       command_offer.data, command_offer.line, cycle));
+      command_offer.accept_cycle = cycle;
       command_active = command_offer;
       command_running = 1'b1;
       command_accept_cycle = cycle;
@@ -1198,6 +1298,13 @@ module porphyry_tb;
       fail("no core reset had bin offers on both sides and an AXI access after release");
     if (axi_resets != 0 && axi_resets_exercised == 0)
       fail("no axi reset had bin offers on both sides and an AXI access after release");
+
+    // The offsets must land on both sides of the cycle in which the hold takes effect.
+    if (races_issued != 0) begin
+      $display("races: %0d won by the first bin, %0d by the command", races_first, races_after);
+      if (races_first == 0 || races_after == 0)
+        fail($sformatf("all %0d races went the same way", races_issued));
+    end
     if (failed)
       return;
     for (int lane = 0; lane < N_LANES; lane++) begin
