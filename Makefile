@@ -7,6 +7,10 @@ NUM_CORES ?= 8
 BUILD      = build/porphyry
 STAMPS     = $(BUILD)/stamps
 PLACE_DIR  = $(BUILD)/place
+CTS_DIR    = $(BUILD)/cts
+GRT_DIR    = $(BUILD)/grt
+ROUTE_DIR  = $(BUILD)/route
+VIEWS_DIR  = $(BUILD)/views
 RESULTS    = $(BUILD)/results/asap7/porphyry/base
 REPORTS    = $(BUILD)/reports/asap7/porphyry/base
 
@@ -14,20 +18,23 @@ REPORTS    = $(BUILD)/reports/asap7/porphyry/base
 # DFFHQx4 has no scan twin, and every flop is swapped to SDFHx1 later.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(CURDIR)/$(BUILD) \
-       NUM_CORES=$(NUM_CORES) \
-       DONT_USE_CELLS='$(DONT_USE)'
+ORFS_FLAGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
+             WORK_HOME=$(CURDIR)/$(BUILD) \
+             NUM_CORES=$(NUM_CORES) \
+             DONT_USE_CELLS='$(DONT_USE)'
+ORFS         = $(MAKE) $(ORFS_FLAGS) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+ORFS_BACKEND = $(MAKE) $(ORFS_FLAGS) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
 
-# Any setting given on make's command line reruns every stage
-SETTINGS = $(strip $(DONT_USE) $(foreach v,$(filter-out MAKEFLAGS,$(.VARIABLES)),$(if $(filter command line,$(origin $(v))),$(v)=$($(v)))))
+# Any setting given on make's command line reruns every stage, but for the
+# choice of picture
+SETTINGS = $(strip $(DONT_USE) $(foreach v,$(filter-out MAKEFLAGS PICTURE,$(.VARIABLES)),$(if $(filter command line,$(origin $(v))),$(v)=$($(v)))))
 
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 .PHONY: synth floorplan floorplan-stage place place-stage check-place check-floorplan check-floorplan-fails clean-flow \
-        model cases bench mutants early picture ci
+        cts cts-stage check-clock-skew check-clock-skew-fails grt grt-stage route route-stage gds gds-stage \
+        views views-stage timing model cases bench mutants early picture ci
 
 # Synthesis
 synth:
@@ -92,8 +99,147 @@ check-floorplan-fails:
 	  echo "FAIL: check_floorplan passed a damaged configuration"; exit 1; \
 	else echo "PASS: check_floorplan refused a damaged configuration"; fi
 
+# Clock trees, with the macro clock gates on the register tree and axi_clk
+# matched to core_clk at the crossing registers
+CTS_INPUTS = $(STAMPS)/place.sha flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scripts/crossing_skew.tcl
+
+cts: place
+	@flow/scripts/stage.sh cts $(STAMPS) $(CTS_INPUTS) -- \
+	  $(MAKE) --no-print-directory cts-stage
+
+cts-stage:
+	cp $(PLACE_DIR)/porphyry.odb $(RESULTS)/3_place.odb
+	cp $(PLACE_DIR)/3_place.sdc $(RESULTS)/3_place.sdc
+	$(ORFS_BACKEND) do-4_1_cts do-4_cts
+	@mkdir -p $(CTS_DIR)
+	cp $(RESULTS)/4_cts.odb $(CTS_DIR)/porphyry.odb
+	cp $(RESULTS)/4_cts.sdc $(CTS_DIR)/
+	cp $(RESULTS)/4_1_pre_repair_hold_setup.odb $(CTS_DIR)/unmatched.odb
+	cp $(REPORTS)/4_* $(CTS_DIR)/ 2>/dev/null || true
+	$(MAKE) --no-print-directory check-clock-skew CLOCK_SKEW_ODB=$(CTS_DIR)/porphyry.odb
+
+# Crossing skew at SS on the newest database, within 30 ps
+CLOCK_SKEW_ODB ?= $(lastword $(wildcard $(CTS_DIR)/porphyry.odb $(RESULTS)/6_final.odb))
+
+check-clock-skew:
+	CLOCK_SKEW_ODB=$(CLOCK_SKEW_ODB) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_splash -no_init -threads 4 scripts/clock_skew.tcl
+
+# The same check on the tree before axi_clk is matched, which must fail
+check-clock-skew-fails:
+	@if CLOCK_SKEW_ODB=$(CTS_DIR)/unmatched.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_splash -no_init -threads 4 scripts/clock_skew.tcl; then \
+	  echo "FAIL: clock_skew passed the unmatched tree"; exit 1; \
+	else echo "PASS: clock_skew refused the unmatched tree"; fi
+
+# Global route with repair, judged before detailed routing
+grt: cts
+	@flow/scripts/stage.sh grt $(STAMPS) $(STAMPS)/cts.sha -- \
+	  $(MAKE) --no-print-directory grt-stage
+
+grt-stage:
+	cp $(CTS_DIR)/porphyry.odb $(RESULTS)/4_cts.odb
+	cp $(CTS_DIR)/4_cts.sdc $(RESULTS)/4_cts.sdc
+	$(ORFS_BACKEND) do-5_1_grt
+	@mkdir -p $(GRT_DIR)
+	cp $(RESULTS)/5_1_grt.odb $(GRT_DIR)/porphyry.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/route.guide $(GRT_DIR)/
+	cp $(REPORTS)/congestion*.rpt $(GRT_DIR)/ 2>/dev/null || true
+	@grep -hE "^Total +[0-9]+ +[0-9]+" $(BUILD)/logs/asap7/porphyry/base/5_1_grt.log | tail -1
+
+# Detailed route and filler cells
+route: grt
+	@flow/scripts/stage.sh route $(STAMPS) $(STAMPS)/grt.sha -- \
+	  $(MAKE) --no-print-directory route-stage
+
+route-stage:
+	cp $(GRT_DIR)/porphyry.odb $(RESULTS)/5_1_grt.odb
+	cp $(GRT_DIR)/5_1_grt.sdc $(RESULTS)/5_1_grt.sdc
+	cp $(GRT_DIR)/route.guide $(RESULTS)/route.guide
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@mkdir -p $(ROUTE_DIR)
+	cp $(RESULTS)/5_route.odb $(ROUTE_DIR)/porphyry.odb
+	cp $(RESULTS)/5_route.sdc $(ROUTE_DIR)/
+	cp $(REPORTS)/5_route_drc.rpt $(ROUTE_DIR)/ 2>/dev/null || true
+
+# Final database, reports and GDS
+gds: route
+	@flow/scripts/stage.sh gds $(STAMPS) $(STAMPS)/route.sha flow/pre_final_report.tcl -- \
+	  $(MAKE) --no-print-directory gds-stage
+
+gds-stage:
+	cp $(ROUTE_DIR)/porphyry.odb $(RESULTS)/5_route.odb
+	cp $(ROUTE_DIR)/5_route.sdc $(RESULTS)/5_route.sdc
+	$(ORFS_BACKEND) do-finish do-gds
+	$(MAKE) --no-print-directory check-clock-skew CLOCK_SKEW_ODB=$(RESULTS)/6_final.odb
+
+# Hand-off views, one session a corner
+views: gds
+	@flow/scripts/stage.sh views $(STAMPS) $(STAMPS)/gds.sha flow/scripts/views.tcl $(SDC_FILES) -- \
+	  $(MAKE) --no-print-directory views-stage
+
+views-stage:
+	@mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/porphyry.gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/porphyry.v
+	for corner in SS TT FF; do \
+	  VIEWS_CORNER=$$corner FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit -no_splash -no_init -threads 4 -log $(VIEWS_DIR)/views_$$corner.log flow/scripts/views.tcl \
+	    > /dev/null || exit 1; \
+	  grep "^views:" $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	for sdc in $(SDC_FILES); do cp $$sdc $(VIEWS_DIR)/porphyry_$$(basename $$sdc); done
+
+# Sign-off timing of the routed design
+timing: gds
+	signoff run signoff/porphyry.toml --only timing --out build/signoff-timing -j 8
+
 clean-flow:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLACE_DIR) $(BUILD)/outline.mk
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(VIEWS_DIR) \
+	  $(BUILD)/outline.mk
+
+# Own checks on the final database and netlist
+FINAL_ODB     ?= $(RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS   ?= $(RESULTS)/scan_chains.txt
+CHECKS_DIR     = build/own-checks
+
+.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test
+
+scan-shift:
+	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/scan_shift \
+	  python3 scripts/scan_shift.py
+
+four-state:
+	WORK_DIR=$(CHECKS_DIR)/four_state scripts/four_state.sh
+
+targets:
+	FINAL_ODB=$(FINAL_ODB) $(OPENROAD) -exit -no_splash -no_init scripts/targets.tcl
+
+macro-power:
+	FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/macro_power python3 scripts/macro_power.py
+
+# Every own check, going on after a failure
+own-checks:
+	@failed=""; \
+	for check in scan-shift four-state targets macro-power; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -f scripts/clock_skew.tcl ]; then \
+	  $(MAKE) --no-print-directory check-clock-skew CLOCK_SKEW_ODB=$(FINAL_ODB) || failed="$$failed clock-skew"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
+	echo "PASS own-checks"
+
+# Each own check on a damaged input, which it must refuse
+own-checks-self-test:
+	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/scan_shift_self_test \
+	  python3 scripts/scan_shift.py --self-test
+	WORK_DIR=$(CHECKS_DIR)/four_state_self_test scripts/four_state.sh --self-test
+	@if FINAL_ODB=$(FINAL_ODB) SELF_TEST=1 $(OPENROAD) -exit -no_splash -no_init scripts/targets.tcl; then \
+	  echo "FAIL targets: self-test, the SLVT copy passed"; exit 1; \
+	else echo "PASS targets: self-test, the SLVT copy failed as it must"; fi
+	FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/macro_power_self_test python3 scripts/macro_power.py --self-test
 
 # Murphi models of the version commands and the lane pipeline
 model:
@@ -116,11 +262,14 @@ mutants:
 early: place
 	signoff run signoff/porphyry.toml --early $(PLACE_DIR)/porphyry.odb --out build/signoff-early -j 8
 
-# Picture of the placed design
-picture: place
-	PICTURE_ODB=$(PLACE_DIR)/porphyry.odb PICTURE_BOXES=$(PLACE_DIR)/boxes.txt \
+# Picture of a stage's database (PICTURE=place, cts or route)
+PICTURE ?= place
+PICTURE_DIR = $(BUILD)/$(PICTURE)
+
+picture: $(PICTURE)
+	PICTURE_ODB=$(PICTURE_DIR)/porphyry.odb PICTURE_BOXES=$(PICTURE_DIR)/boxes.txt \
 	  $(OPENROAD) -exit -no_splash -no_init scripts/layout_boxes.tcl
-	klayout -zz -rd boxes=$(PLACE_DIR)/boxes.txt -rd png=$(PLACE_DIR)/porphyry_place.png -r scripts/layout_picture.py
+	klayout -zz -rd boxes=$(PICTURE_DIR)/boxes.txt -rd png=$(PICTURE_DIR)/porphyry_$(PICTURE).png -r scripts/layout_picture.py
 
 # Continuous integration
 ci:
