@@ -18,12 +18,17 @@ REPORTS    = $(BUILD)/reports/asap7/porphyry/base
 # DFFHQx4 has no scan twin, and every flop is swapped to SDFHx1 later.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# From the clock tree on, the HB delay cells are freed for hold repair, which
+# the *xp* pattern bars. They halve the hold buffers at the macro inputs.
+DONT_USE_BACKEND = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
+                   MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* \
+                   XNOR2xp*_ASAP7* XOR2xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
 ORFS_FLAGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
              WORK_HOME=$(CURDIR)/$(BUILD) \
-             NUM_CORES=$(NUM_CORES) \
-             DONT_USE_CELLS='$(DONT_USE)'
-ORFS         = $(MAKE) $(ORFS_FLAGS) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
-ORFS_BACKEND = $(MAKE) $(ORFS_FLAGS) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
+             NUM_CORES=$(NUM_CORES)
+ORFS         = $(MAKE) $(ORFS_FLAGS) DONT_USE_CELLS='$(DONT_USE)' DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+ORFS_BACKEND = $(MAKE) $(ORFS_FLAGS) DONT_USE_CELLS='$(DONT_USE_BACKEND)' DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
 
 # Any setting given on make's command line reruns every stage, but for the
 # choice of picture
@@ -43,7 +48,7 @@ synth:
 	@grep -E "Chip area|cells$$" $(REPORTS)/synth_stat.txt | tail -3
 
 # Floorplan, macros, pins, taps, power grid and scan swap
-FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/scripts/outline.tcl flow/scripts/bands.tcl \
+FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/outline.mk flow/scripts/bands.tcl \
                    flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 
 floorplan: synth
@@ -51,8 +56,6 @@ floorplan: synth
 	  $(MAKE) --no-print-directory floorplan-stage
 
 floorplan-stage:
-	SYNTH_ODB=$(RESULTS)/1_synth.odb OUTLINE=$(BUILD)/outline.mk \
-	  $(OPENROAD) -exit -no_splash -no_init flow/scripts/outline.tcl
 	$(ORFS) do-floorplan
 
 # Global placement, scan stitching, repair and legalization
@@ -94,6 +97,7 @@ check-floorplan:
 check-floorplan-fails:
 	@mkdir -p $(BUILD)/damaged
 	sed 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(BUILD)/damaged/config.mk
+	cp flow/outline.mk $(BUILD)/damaged/outline.mk
 	@if PLACED_ODB=$(PLACE_DIR)/porphyry.odb CHAINS=$(PLACE_DIR)/scan_chains.txt CONFIG=$(BUILD)/damaged/config.mk \
 	  $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl; then \
 	  echo "FAIL: check_floorplan passed a damaged configuration"; exit 1; \
@@ -101,7 +105,8 @@ check-floorplan-fails:
 
 # Clock trees, with the macro clock gates on the register tree and axi_clk
 # matched to core_clk at the crossing registers
-CTS_INPUTS = $(STAMPS)/place.sha flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scripts/crossing_skew.tcl
+CTS_INPUTS = $(STAMPS)/place.sha flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scripts/crossing_skew.tcl \
+             "$(DONT_USE_BACKEND)"
 
 cts: place
 	@flow/scripts/stage.sh cts $(STAMPS) $(CTS_INPUTS) -- \
@@ -195,8 +200,7 @@ timing: gds
 	signoff run signoff/porphyry.toml --only timing --out build/signoff-timing -j 8
 
 clean-flow:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(VIEWS_DIR) \
-	  $(BUILD)/outline.mk
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(VIEWS_DIR)
 
 # Own checks on the final database and netlist
 FINAL_ODB     ?= $(RESULTS)/6_final.odb

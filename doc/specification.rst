@@ -15,6 +15,9 @@ ports, the bin and command formats and the registers are listed in
 :doc:`interface`. This document describes the behaviour behind them and
 derives the sizes and margins of the implementation.
 
+The RTL is frozen from the commit that fixes the outline (see `Floorplan`_).
+A later RTL change needs a reason from a report, a review or a failing test.
+
 Units
 -----
 
@@ -414,6 +417,16 @@ kept. While the core is in reset, ``axi_regs`` holds ``s_axi_awready`` and
 returns ``ID`` and ``SCRATCH`` logic to its defaults, holds the AXI ready and
 valid outputs low and drops any request, while the lanes keep streaming.
 
+The ``axi_clk`` tree is matched to ``core_clk`` at the registers that cross
+between the domains. The skew is the mean clock arrival of ``axi_clk`` at the
+AXI-side registers that launch or capture a crossing path, less that of
+``core_clk`` at the core-side ones, at SS, and must be within 30 ps. A chain
+of buffers at the ``axi_clk`` root sets it. Each macro clock gate is an
+ICGx8DC hung on the register tree of ``core_clk``, because an ICGx1 drives the
+25 fF macro clock pin with about 280 ps of slew at SS. The RTL instantiates
+ICGx1 through ``clock_gate``, and the flow sizes these gates up before the
+tree is built.
+
 The modes are ``func`` and ``shift``. Every flop is a scan flop (``SDFH``), in
 8 chains stitched by location, none crossing between the two clock trees.
 Register and macro clock gates take ``scan_en`` as their test enable.
@@ -485,8 +498,22 @@ each band's height sized from its cell area at no more than 65% density.
    each column for pin access and hold buffers.
 4. Register block, along the north edge beside the AXI ports.
 
-The floorplan script in ``flow/`` computes the outline and the band heights
-from the synthesized cell area, and places macros and pins by query. Signal
+The outline is frozen with the RTL. It was computed by
+``flow/scripts/freeze_outline.tcl`` from the first routed design (run
+``grt-n8-r1``), whose standard cells, taps and clock and hold buffers take
+6,716.7 um2 and whose 20 macros take 6,581.0 um2, at 56% utilization and
+1.4:1:
+
+================ ===================== ============
+Item             Size                  Area
+================ ===================== ============
+core             182.358 x 130.410 um  23,781 um2
+die              184.518 x 132.570 um  24,462 um2
+================ ===================== ============
+
+The die leaves 1.08 um around the core for the pins. The floorplan script in
+``flow/`` sizes the band heights from the synthesized cell area and places
+macros and pins by query. Signal
 routing uses M1 to M7. The power grid is M1 and M2 rails, M8 and M9 straps and
 via stacks at each crossing.
 

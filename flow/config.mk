@@ -40,8 +40,9 @@ export SYNTH_ARGS     = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# DIE_AREA and CORE_AREA come from outline.tcl, run on the synthesized netlist.
--include $(WORK_HOME)/outline.mk
+# The outline is frozen with the RTL. freeze_outline.tcl wrote it from the
+# first routed design, at 56% utilization and 1.4:1.
+include $(FLOW_DIR)/outline.mk
 export MAX_ROUTING_LAYER   = M7
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2

@@ -58,8 +58,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-check {$utilization >= 56.0 && $utilization <= 65.0} \
-  [format "placed utilization between 56%% and 65%% (%.1f%%)" $utilization]
+check {$utilization <= 65.0} [format "placed utilization at most 65%% (%.1f%%)" $utilization]
+
+# The outline is frozen, so the core must be the one that the settings give
+set frozen [setting [file join [file dirname $config] outline.mk] CORE_AREA]
+set frozen_width [expr {[lindex $frozen 2] - [lindex $frozen 0]}]
+set frozen_height [expr {[lindex $frozen 3] - [lindex $frozen 1]}]
+check {[llength $frozen] == 4 && abs($core_width - $frozen_width) < 0.06 && abs($core_height - $frozen_height) < 0.3} \
+  [format "core equals the frozen outline (%.2f x %.2f um against %s)" $core_width $core_height $frozen]
 
 puts "check_floorplan: macros"
 set lanes 0
