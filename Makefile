@@ -199,6 +199,14 @@ views-stage:
 timing: gds
 	signoff run signoff/porphyry.toml --only timing --out build/signoff-timing -j 8
 
+# Full sign-off of the routed design, then the project's own checks, which
+# run even when the sign-off fails
+signoff: gds views
+	@status=0; \
+	signoff run signoff/porphyry.toml --out build/signoff-full -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(VIEWS_DIR)
 
@@ -208,7 +216,7 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS   ?= $(RESULTS)/scan_chains.txt
 CHECKS_DIR     = build/own-checks
 
-.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test
+.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff
 
 scan-shift:
 	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/scan_shift \

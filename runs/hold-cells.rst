@@ -13,10 +13,10 @@ clock tree                  1,150       1,150
 total                       54,696      52,729
 =========================== =========== ===========
 
-Hold repair found 5,049 endpoints with hold misses at FF. Most of them are
-macro inputs, which the views give 50 ps of hold, and scan inputs of
-neighbouring flops, which the flow repairs with ``scan_en`` left free so that
-shift mode holds too. The platform's ``*xp*`` pattern in ``DONT_USE_CELLS``
+Hold repair found 5,049 endpoints with hold misses at FF. Nearly all are
+scan inputs fed straight from the neighbouring flop of a chain, which the
+flow repairs with ``scan_en`` left free so that shift mode holds too; the
+rest are macro inputs, which the views give 50 ps of hold. The platform's ``*xp*`` pattern in ``DONT_USE_CELLS``
 also bars the HB delay cells, so the repair used chains of BUFx2. This run
 repeated only the clock tree stage of ``cts-n8-r1`` (same placement, same
 hooks) with the pattern narrowed to every ``*xp*`` family except HB. Repair

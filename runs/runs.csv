@@ -4,3 +4,4 @@ place-n7-r1,3266c24,global placement,7,42256,113.6,0,-9.5,not run,not run,20950,
 place-n8-r1,3266c24,global placement,8,46845,80.9,0,-8.5,not run,not run,22415,56.2,lane-count.rst
 cts-n8-r1,29c3f4f,clock tree,8,54696,42.2,0,1.6,not run,not run,22415,59.3,cts-n8-r1.rst
 grt-n8-r1,29c3f4f,global route,8,54836,34.0,0,20.0,0,not run,22415,59.3,route-n8-r1.rst
+hold-cells,ffa88fb,clock tree (trial),8,52729,not read,not read,not read,not run,not run,22415,not read,hold-cells.rst

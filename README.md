@@ -10,42 +10,58 @@ and copies only the words that changed. The block is one flat level,
 `porphyry`, built from SystemVerilog to GDS on ASAP7 at 1.0 GHz with
 OpenROAD-flow-scripts.
 
-![Placed design](runs/place-n6-r1.png)
+![Design after global route](runs/route-n8-r1.png)
 
-The picture shows the placed trial design (run `place-n6-r1`): the lane band
-with six regfiles along the south edge, the spine, and the store band of six
-columns of two stores.
+The picture shows the design after the clock tree and global route (run
+`grt-n8-r1`): the lane band with eight regfiles along the south edge, the
+spine, and the store band of six columns of two stores. Flops are dark blue,
+other cells light blue, clock cells orange and soft blockages hatched.
 
 ## Targets and results
 
-Figures are from the runs named in the last column, at commit `21e5842`.
-Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 8 ps hold
-uncertainty. Figures that rest on the macros' typical-only views are estimates.
+Figures are from the runs named in the last column; the run table is
+`runs/runs.csv` and each run has a record beside it. The flow figures come
+from the design inputs of commit `29c3f4f`, the verification figures from
+commit `f0d3094`. Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and
+8 ps hold uncertainty, from the flow's own reports with estimated parasitics,
+not from sign-off. Figures that rest on the macros' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bin throughput | 1 bin per lane per cycle | 1.000 (`bench_lane_bins_per_cycle`) | `make bench` |
-| core_clk | 1.0 GHz | setup WNS +123 ps after placement, ideal clocks | `place-n6-r1` |
-| Update loop | 50 ps left for the ECO qualifier | see runs/place-n6-r1.rst | `place-n6-r1` |
-| Hold | clean at FF | -9 ps before any hold repair | `place-n6-r1` |
-| Outline | 1.4:1 rectangle, 56% utilization | 164.75 x 117.72 um, 1.400:1, 56.3% | `place-n6-r1` |
-| Instances | about 50,000 | 36,790 placed (before clock tree and hold repair) | `place-n6-r1` |
-| Macros | 16 to 20 | 18 | `place-n6-r1` |
-| Layers | M1 to M7 signal, M8 and M9 power | MAX_ROUTING_LAYER M7, straps on M8 and M9 | `place-n6-r1` |
-| Bench mutants | 85% of 30, 70% of 20 in control | 90%, 100% | `make mutants` |
-| Coverage | 90% of lines and branches | passed | `make mutants` |
+| Bin throughput | 1 bin per lane per cycle | 1.000 on every lane (`bench_lane_bins_per_cycle`) | `make bench` |
+| core_clk | 1.0 GHz | setup WNS +34.0 ps, TNS 0 | `grt-n8-r1` |
+| Update loop | 50 ps left for the ECO qualifier | 245.7 ps at placement | `place-n8-r1` |
+| Hold | clean at FF | +20.0 ps (20 ps margin kept) | `grt-n8-r1` |
+| core_clk to axi_clk skew | within 30 ps at SS | -9.7 ps (placement parasitics) | `cts-n8-r1` |
+| Outline | 1.4:1, 56% utilization, fixed at RTL freeze | frozen at 182.358 x 130.410 um core, 184.518 x 132.570 um die | `grt-n8-r1` |
+| Utilization of the layout | 56% | 59.3% before the freeze; the frozen outline gives 56% | `grt-n8-r1` |
+| Instances | about 50,000 | 54,836 with BUFx2 hold repair; 52,729 after the tree with delay cells | `grt-n8-r1`, `hold-cells` |
+| Macros | 16 to 20 | 20 (8 lanes) | `lane-count` |
+| Global route | no overflow | 0 overflow, M2 the busiest at 38% | `grt-n8-r1` |
+| SLVT share | at most 32% | 14.0% at placement | `make targets` on `place-n8-r1` |
+| Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | `make macro-power` |
+| Macro power, all-distinct stream | same | 6.12 to 6.13 mW a regfile (estimate): missed | `make macro-power` |
+| Layers | M1 to M7 signal, M8 and M9 power | MAX_ROUTING_LAYER M7, straps on M8 and M9 | `grt-n8-r1` |
+| Bench coverage | 90% of lines and branches | 97.5% and 97.8% | `make mutants` |
+| Bench mutants | 85% of 30, 70% of 20 in control | 90% and 100% | `make mutants` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its vectors,
-the RTL of every unit at full size, the self-checking testbench (12 runs, all
-passing), coverage and mutants, the two Murphi models, the constraints of both
-modes, and the flow through global placement on the designed floorplan with
-scan chains stitched.
+Closed: the specification and interface, the reference model and its
+vectors, the two Murphi models, the RTL of every unit at 8 lanes, the
+self-checking testbench (12 runs, all passing), coverage and mutants, the
+constraints of both modes, and the flow through placement, clock trees and
+global route on the designed floorplan, with scan chains stitched and the
+crossing skew matched. The RTL is frozen, and the outline is fixed from the
+first routed design.
 
-Open: clock tree synthesis, routing, GDS and the full sign-off run, power and
-IR drop, the hand-off views, and the freeze ECO. Until `signoff run` gives
-SIGNOFF PASS the design is not signed off. Known weaknesses are listed in
+Open: detailed routing has not finished yet (its first passes take about 20
+minutes each on 8 threads), so there is no GDS, no hand-off views and no
+full sign-off run. The design is not signed off. The all-distinct-context
+stream misses the macro power budget, which the Liberty's 1.345 pJ per clock
+edge makes unreachable; it stands in `signoff/pending`. The freeze ECO is not
+built. Known weaknesses of the verification are listed in
 `doc/verification.rst`.
 
 ## Using the repository
@@ -57,6 +73,8 @@ SIGNOFF PASS the design is not signed off. Known weaknesses are listed in
 | `make model` | the Murphi models (installs Debian's `rumur`) |
 | `make cases` | regenerates the vectors in `tests/cases/` and the cost table ROM |
 | `make place` | synthesis, floorplan and global placement into `build/porphyry/` |
+| `make cts`, `make grt`, `make route`, `make gds`, `make views` | the later stages, each from the saved database of the one before |
+| `make own-checks` | the project's own checks: scan shift, four-state simulation, targets, macro power, crossing skew |
 | `make picture` | the layout picture of the placed design |
 
 CI runs `.ci/run`, which installs the Debian packages that it needs and runs
@@ -64,7 +82,7 @@ CI runs `.ci/run`, which installs the Debian packages that it needs and runs
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
 with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5,
-KLayout and Python 3. `build/` holds every generated file and is not
+Icarus Verilog, KLayout and Python 3, and Debian's `rumur` for the models. `build/` holds every generated file and is not
 committed.
 
 ## Layout of the repository
