@@ -72,9 +72,14 @@ Its hold figure is the slack after repair against the 20 ps margin.
 Not finished
 ------------
 
-Each early pass of the detailed router takes about 23 minutes on 8 threads,
-so the route had not converged when this record was written (fourth pass
-started at 4,428 markers). Filler cells, the final report, the GDS, the views and
-sign-off were not run on this database. ``make route`` continues from the
-saved global route in ``build/porphyry/grt/``, and ``make gds``, ``make
-views`` and ``make timing`` follow from there.
+Each early pass of the detailed router takes about 20 to 23 minutes on 8
+threads. The run was stopped in its fourth pass, at 4,428 markers, when the
+process that had started it ended, so this database was never routed to the
+end. Filler cells, the final report, the GDS, the views and sign-off were not
+run on it.
+
+The outline was then frozen from this run's global route (see
+``freeze.rst``), so the next route starts from a new floorplan rather than
+from this global route. A detailed route of this size needs about an hour and
+a half on 8 threads, and must be started from a process that lives as long as
+the route.

@@ -5,3 +5,4 @@ place-n8-r1,3266c24,global placement,8,46845,80.9,0,-8.5,not run,not run,22415,5
 cts-n8-r1,29c3f4f,clock tree,8,54696,42.2,0,1.6,not run,not run,22415,59.3,cts-n8-r1.rst
 grt-n8-r1,29c3f4f,global route,8,54836,34.0,0,20.0,0,not run,22415,59.3,route-n8-r1.rst
 hold-cells,ffa88fb,clock tree (trial),8,52729,not read,not read,not read,not run,not run,22415,not read,hold-cells.rst
+route-n8-r1,29c3f4f,detailed route (stopped),8,54836,not read,not read,not read,0,4428 markers after pass 3,22415,59.3,route-n8-r1.rst

@@ -10,6 +10,13 @@ name=$1
 stamp_dir=$2
 shift 2
 
+# Run nothing under make -n, which still runs this script because its
+# command line holds $(MAKE), so that a dry run never stamps a stage
+if [[ "${MAKEFLAGS:-}" =~ ^[a-zA-Z]*n[a-zA-Z]*( |$) ]]; then
+  echo "== $name: dry run, stage not run"
+  exit 0
+fi
+
 inputs=()
 while [ $# -gt 0 ] && [ "$1" != "--" ]; do
   inputs+=("$1")
