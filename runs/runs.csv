@@ -6,3 +6,4 @@ cts-n8-r1,29c3f4f,clock tree,8,54696,42.2,0,1.6,not run,not run,22415,59.3,cts-n
 grt-n8-r1,29c3f4f,global route,8,54836,34.0,0,20.0,0,not run,22415,59.3,route-n8-r1.rst
 hold-cells,ffa88fb,clock tree (trial),8,52729,not read,not read,not read,not run,not run,22415,not read,hold-cells.rst
 route-n8-r1,29c3f4f,detailed route (stopped),8,54836,not read,not read,not read,0,4428 markers after pass 3,22415,59.3,route-n8-r1.rst
+grt-n8-r2,3b809a8,global route,8,52599,2.0,0,18.7,0,not run,23781,55.8,grt-n8-r2.rst
