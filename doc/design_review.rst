@@ -71,7 +71,9 @@ Found by the models
 -------------------
 
 The Murphi models (``make model``) were run on the specification before the
-version manager's RTL was accepted, and found two more cases.
+version manager's RTL was accepted, and found two more cases. Row 19 was
+found by tracing the lane RTL while the ECO's RTL change was written, and the
+lane model was then extended to show it.
 
 === ============================================================ ======== ============================================================ =====================================
 No. Failing case                                                 Severity Fix                                                          Covered by
@@ -80,7 +82,11 @@ No. Failing case                                                 Severity Fix   
     draining in the cycle in which the hold is raised, and a              draining lanes. The RTL did so already.                      ``hold check for streaming only``
     check for streaming lanes alone lets the copy run while its                                                                        fails)
     bin is still in the pipeline.
-18  With the freeze ECO, a group that is unfrozen while its      medium   The ECO cancels the read skip when the matching older bin    model ``lane_pipeline`` (variant
-    bins are in flight leaves a later bin that skipped its read           is frozen, and gates ``fwd_sel`` by the source bin's flag.   ``free un-freezing`` fails); the ECO
-    behind a frozen source with no bypass and no read data.                                                                            bench when the ECO is built
+18  With the freeze ECO, a group that is unfrozen while its      medium   A ``FREEZE`` write waits until no lane is streaming or       model ``lane_pipeline`` (variant
+    bins are in flight leaves a later bin that skipped its read           draining (row 19), so no group changes while its bins are    ``FREE_FREEZE`` fails); bench
+    behind a frozen source with no bypass and no read data.               in flight, and a frozen bin always reads the regfile.        ``freeze`` in the ECO revision
+19  With the freeze ECO, a group frozen between two bins on one  high     A ``FREEZE`` write waits until no lane is streaming or       model ``lane_pipeline`` (variant
+    context lets a third frozen bin take the second's stage-2             draining, so every bin in flight on a context has one flag.  ``FREE_FREEZE`` fails); bench
+    state, which predates the first bin's update, while its               The lane model now takes the stage-3 bin's state in stage 2  ``freeze`` in the ECO revision
+    forward is cut, so the first update is lost.                          as the RTL does, which it had left out.
 === ============================================================ ======== ============================================================ =====================================

@@ -201,3 +201,32 @@ Event                     Outcome at the ports
 
 After either reset ends, the first access or offer in the first cycle after
 release is served normally once its ready output is high.
+
+Context-group freeze (ECO revision)
+-----------------------------------
+
+The ECO revision adds one core-side register. In the base revision its
+address is answered DECERR like any other unused address.
+
+======== ============= ====== ========== ===================================================
+Address  Name          Access Clock      Fields
+======== ============= ====== ========== ===================================================
+0x020    ``FREEZE``    RW     core_clk   ``[3:0]`` group, ``[8]`` enable, reset 0, byte
+                                         strobes honoured
+======== ============= ====== ========== ===================================================
+
+While ``FREEZE.enable`` is set, a bin whose context index has ``[7:4]`` equal
+to ``FREEZE.group`` is frozen. A frozen bin is priced from the state that its
+context has when the bin is read, exactly like any other bin, but it changes
+neither estimator nor the window index of its context. A later bin on the same
+context therefore sees the state as it was before the frozen bin.
+
+A ``FREEZE`` write waits until no lane is streaming or draining, and its
+AXI response waits with it. Its value then holds for every bin of the next
+candidates, so a candidate is either frozen in the group or not, from its
+first bin to its last. To let the write complete, offer no first bin of a new
+candidate until the response has arrived. A ``FREEZE`` read does not wait.
+
+``FREEZE`` does not change copies, restores, commits, ``BINS``, ``COPIED`` or
+the result format. It is cleared by a core reset, and its address is held off
+during a core reset like the other core-side addresses (0x008 to 0x020).

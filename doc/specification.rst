@@ -460,16 +460,22 @@ no path between the clocks. In each lane it adds:
 * a gate on ``store_we``, fed by the stage-4 bin's own frozen flag;
 * a two-input gate on ``fwd_sel``, fed by the frozen flag of the stage-4 bin,
   which is the source of the forward;
-* a gate on ``read_enable`` that cancels the read skip when the bin is frozen
-  or when the older bin that it matches is frozen.
+* a gate on ``read_enable`` that cancels the read skip when the bin is frozen.
 
-A frozen bin therefore reads the regfile, is priced from the unchanged state,
-and neither stores nor forwards its update. The last rule matters when the
-group or the enable changes while bins are in flight: a bin that is not frozen
-behind a frozen bin on the same context must read the array, because no
-bypass carries the frozen bin's state. The lane pipeline model checks all
-three gates, and fails when ``fwd_sel`` is gated by the stage-3 bin's own flag
-or when the read skip ignores a frozen source.
+A frozen bin therefore reads the regfile, is priced from the state before it,
+and neither stores nor forwards its update. A later bin on the same context
+takes its state from the older bins that did store, or from the array.
+
+A ``FREEZE`` write waits in the core register block until no lane is
+streaming or draining, so every bin in flight on one context carries the same
+frozen flag. Without the wait, a frozen bin right behind a bin that is not
+frozen would pass the older state in its stage-2 base state to the next bin,
+whose forward is then cut, and that bin would lose the older bin's update.
+With one flag per context, the read skip needs to be cancelled only for the
+frozen bin itself, and the gates stay on the named nets. The lane pipeline
+model checks the three gates with the flag changing only while the lane is
+empty, and fails when the read skip is kept for a frozen bin or when the flag
+may change in any cycle.
 
 The base keeps the nets ``fwd_sel``, ``store_we``, ``read_enable`` and
 ``read_ctx`` named through the flow (the placer would otherwise remove the

@@ -11,8 +11,8 @@ const
   STALE: 1;
   WRONG: 2;
 
-  -- Let a bin be thawed while a frozen bin on its context is in flight,
-  -- which happens when the freeze group is rewritten during a candidate.
+  -- Let the freeze register be written in any cycle, not only while the
+  -- lane is empty.
   FREE_FREEZE: false;
 
   -- Set BROKEN to a nonzero value to run one of the deliberately wrong
@@ -53,6 +53,7 @@ var
   flush: Combine;
   read_data: ReadData;
   regfile: array[Word] of Pair;
+  freeze: array[Word] of boolean;
 
 function WordOf(ctx: Context): Word;
 begin
@@ -82,17 +83,6 @@ end;
 function Empty(word: Combine): boolean;
 begin
   return !word.valid[0] & !word.valid[1];
-end;
-
-function FrozenHolds(stage: Stage; ctx: Context): boolean;
-begin
-  return stage.valid & stage.ctx = ctx & stage.frozen;
-end;
-
-function FrozenInFlight(ctx: Context): boolean;
-begin
-  return FrozenHolds(read_stage, ctx) | FrozenHolds(data_stage, ctx)
-         | FrozenHolds(update_stage, ctx) | FrozenHolds(write_stage, ctx);
 end;
 
 function Quiet(): boolean;
@@ -182,15 +172,19 @@ startstate "after restore"
   endfor;
   read_data.address := 0;
   read_data.data := regfile[0];
+  for w: Word do
+    freeze[w] := false;
+  endfor;
   Canonicalize();
 endstartstate;
 
 -- One clock cycle, with or without a bin accepted
+-- Each word stands for one context group, so a bin's frozen flag is its
+-- word's freeze bit when it is accepted.
 
-ruleset offered: boolean; ctx: Context; frozen: boolean do
+ruleset offered: boolean; ctx: Context do
   rule "cycle"
-    (offered | (ctx = 0 & !frozen))
-    & (!offered | frozen | FREE_FREEZE | !FrozenInFlight(ctx))
+    offered | ctx = 0
   ==>
   var read_enable: boolean;
   var selected: Age;
@@ -218,7 +212,7 @@ ruleset offered: boolean; ctx: Context; frozen: boolean do
       c := read_stage.ctx;
       read_enable := !(Holds(data_stage, c) | Holds(update_stage, c) | Holds(write_stage, c)
                        | CombineHolds(combine, c))
-                     | read_stage.frozen;
+                     | (read_stage.frozen & BROKEN != 4);
       if read_enable then
         next_read_data.address := WordOf(c);
         next_read_data.data := regfile[WordOf(c)];
@@ -230,7 +224,9 @@ ruleset offered: boolean; ctx: Context; frozen: boolean do
     next_update := data_stage;
     if data_stage.valid then
       c := data_stage.ctx;
-      if Holds(write_stage, c) & (StoreEnable() | BROKEN = 3) then
+      if Holds(update_stage, c) then
+        selected := update_stage.value;
+      elsif Holds(write_stage, c) & (StoreEnable() | BROKEN = 3) then
         selected := write_stage.value;
       elsif CombineHolds(combine, c) & BROKEN != 1 then
         selected := combine.data[HalfOf(c)];
@@ -248,8 +244,7 @@ ruleset offered: boolean; ctx: Context; frozen: boolean do
     next_write := update_stage;
     if update_stage.valid then
       c := update_stage.ctx;
-      if Holds(write_stage, c)
-         & ((BROKEN != 4 & (StoreEnable() | BROKEN = 3)) | (BROKEN = 4 & !update_stage.frozen)) then
+      if Holds(write_stage, c) & (StoreEnable() | BROKEN = 3) then
         previous := write_stage.value;
       else
         previous := update_stage.value;
@@ -287,7 +282,7 @@ ruleset offered: boolean; ctx: Context; frozen: boolean do
     next_read.valid := offered;
     if offered then
       next_read.ctx := ctx;
-      next_read.frozen := frozen;
+      next_read.frozen := freeze[WordOf(ctx)];
     endif;
 
     read_stage := next_read;
@@ -303,6 +298,19 @@ ruleset offered: boolean; ctx: Context; frozen: boolean do
     if write_stage.valid & !write_stage.frozen then
       Advance(write_stage.ctx);
     endif;
+    Canonicalize();
+  endrule;
+endruleset;
+
+-- Write the freeze register
+-- The write waits until no lane is streaming or draining, so the lane's
+-- pipeline and combining word are empty.
+
+ruleset w: Word; value: boolean do
+  rule "freeze write"
+    freeze[w] != value & (FREE_FREEZE | (Quiet() & Empty(combine)))
+  ==>
+    freeze[w] := value;
     Canonicalize();
   endrule;
 endruleset;

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Patched copy for the freeze ECO
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+dest=build/eco/src
+sources=(rtl tb model tests doc design.json)
+
+for source in "${sources[@]}"; do
+    if [ ! -e "$source" ]; then
+        echo "apply.sh: $source is missing; run from a checkout of the project" >&2
+        exit 1
+    fi
+done
+command -v patch >/dev/null || { echo "apply.sh: patch is not installed" >&2; exit 1; }
+
+# Copy the sources, without Python caches
+rm -rf "$dest"
+mkdir -p "$dest"
+tar -cf - --exclude=__pycache__ --exclude='*.pyc' "${sources[@]}" | tar -xf - -C "$dest"
+echo "apply.sh: copied ${sources[*]} to $dest"
+
+# Apply every patch in name order
+shopt -s nullglob
+export LC_ALL=C
+patches=(eco/*.patch)
+if [ ${#patches[@]} -eq 0 ]; then
+    echo "apply.sh: no eco/*.patch found" >&2
+    exit 1
+fi
+for file in "${patches[@]}"; do
+    echo "apply.sh: applying $file"
+    if ! patch -p1 --no-backup-if-mismatch --batch --fuzz=0 -d "$dest" < "$file"; then
+        echo "apply.sh: FAILED: $file does not apply to $dest (see the messages above and any .rej files)" >&2
+        exit 1
+    fi
+done
+
+echo "apply.sh: $dest is ready, with ${#patches[@]} patch(es): ${patches[*]}"
