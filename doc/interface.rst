@@ -227,6 +227,9 @@ candidates, so a candidate is either frozen in the group or not, from its
 first bin to its last. To let the write complete, offer no first bin of a new
 candidate until the response has arrived. A ``FREEZE`` read does not wait.
 
-``FREEZE`` does not change copies, restores, commits, ``BINS``, ``COPIED`` or
-the result format. It is cleared by a core reset, and its address is held off
+A frozen bin sets no dirty bit, since it stores nothing, so a later dirty
+copy moves only the words that other bins changed. Otherwise ``FREEZE`` does
+not change copies, restores, commits, ``BINS`` or the result format. It keeps
+its value across init writes and ``SLICE_QP`` writes, and is cleared by a core
+reset, and its address is held off
 during a core reset like the other core-side addresses (0x008 to 0x020).
