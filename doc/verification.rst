@@ -96,13 +96,19 @@ out and lists the broken variants that each must fail.
   and no command waits forever once the lanes stop streaming.
 * ``lane_pipeline`` checks one lane cycle by cycle: forward register,
   stage-4 bypass, combining word, flush register, read skip and the copy
-  engine's access, with a frozen flag on each bin for the later freeze ECO.
+  engine's access, with a freeze bit for each context group that changes
+  only while the lane is empty, as the freeze ECO's write wait gives.
 
 Known weaknesses
 ----------------
 
-* The freeze ECO is not built, so its bench runs do not exist yet. Its rules
-  are in the specification and in the lane pipeline model.
+* The freeze ECO's function is checked only on its patched RTL so far
+  (``eco/apply.sh``, then ``eco/porphyry-eco-rtl.toml``). In that revision the
+  ``slices`` run ends with the ``FREEZE`` checks and ``errors`` probes 0x024
+  for DECERR, and all 12 runs pass. The netlist change on the routed database
+  is not built yet.
+* A frozen bin sets no dirty bit, so ``COPIED`` is not read while a group is
+  frozen in the ECO's ``slices`` run.
 * The model works at the transaction level, so ``STATUS`` is checked only at
   ``sync`` points, and the effect of a core-side access cut off by a core reset
   is not checked.
