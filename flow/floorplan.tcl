@@ -63,7 +63,12 @@ set regfile_footprint [expr {($regfile_width + $halo) * ($regfile_height + $halo
 set lane_height [expr {max($regfile_height + $halo, \
   ($lane_area / $::band_density + $regfile_footprint) / $strip_width)}]
 set spine_height [expr {[dict get $areas spine] / $::band_density / $core_width}]
-set store_height_band [expr {2 * $store_height + $halo}]
+# Leave a gap between entry and best
+# The best store's lowest pin (rd_out[0]) is 48 nm above its south edge, and
+# an abutting entry store's M4 obstruction counts as wide metal, which needs
+# 72 nm. Abutted, the route to that pin broke the spacing in every column.
+set store_gap 0.288
+set store_height_band [expr {2 * $store_height + $store_gap + $halo}]
 set register_height [expr {[dict get $areas register] / $::band_density / $core_width}]
 set spare [expr {$core_height - $lane_height - $spine_height - $store_height_band - $register_height}]
 puts [format "bands: lane %.2f, spine %.2f, store %.2f, register %.2f, spare %.2f um" \
@@ -96,7 +101,7 @@ dict for {level kinds} $stores {
   set x [snap [expr {$core_lx + ($level + 1) * $column_width - $store_width}] 0.048]
   place_macro -macro_name [[dict get $kinds entry] getName] -location [list $x $store_ly] -orientation R0
   place_macro -macro_name [[dict get $kinds best] getName] \
-    -location [list $x [expr {$store_ly + $store_height}]] -orientation R0
+    -location [list $x [expr {$store_ly + $store_height + $store_gap}]] -orientation R0
   [dict get $kinds entry] setPlacementStatus LOCKED
   [dict get $kinds best] setPlacementStatus LOCKED
   lappend channels [list [expr {$core_lx + $level * $column_width}] $x]
@@ -108,7 +113,7 @@ foreach channel $channels {
   set blockage [odb::dbBlockage_create $block \
     [expr {round($channel_lx * $dbu)}] [expr {round($store_ly * $dbu)}] \
     [expr {round(($store_lx - $halo - $pin_strip) * $dbu)}] \
-    [expr {round(($store_ly + 2 * $store_height) * $dbu)}]]
+    [expr {round(($store_ly + 2 * $store_height + $store_gap) * $dbu)}]]
   $blockage setSoft
 }
 
