@@ -16,7 +16,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/shift_resets.sdc"]
 
 # scan ports in functional mode, half a core period each way
 [[timing.port]]
@@ -54,3 +54,9 @@ scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "raw resets from outside, sampled by each domain's reset synchronizer"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is 32 bits wide and address bits 1:0 are ignored, as the interface specifies"

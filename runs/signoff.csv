@@ -1,0 +1,16 @@
+name,figure,value
+porphyry,bench_cycles,17177
+porphyry,bench_lane_bins_per_cycle,1
+porphyry,cell_area_um2,6524.3
+porphyry,core_area_um2,23781.3
+porphyry,die_area_um2,24461.6
+porphyry,excepted_endpoints,4
+porphyry,exceptions,6
+porphyry,hold_slack_ns,-0.015496
+porphyry,max_delays_ns,3
+porphyry,period_ns,1
+porphyry,power_mw,28.7456
+porphyry,setup_slack_ns,0.024864
+porphyry,synth_cells,43409
+porphyry,timed_endpoints,29582
+porphyry,wire_length_um,353347
