@@ -31,11 +31,12 @@ ORFS         = $(MAKE) $(ORFS_FLAGS) DONT_USE_CELLS='$(DONT_USE)' DESIGN_CONFIG=
 ORFS_BACKEND = $(MAKE) $(ORFS_FLAGS) DONT_USE_CELLS='$(DONT_USE_BACKEND)' DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
 
 # Any setting given on make's command line reruns every stage, but for the
-# choice of picture
-SETTINGS = $(strip $(DONT_USE) $(foreach v,$(filter-out MAKEFLAGS PICTURE,$(.VARIABLES)),$(if $(filter command line,$(origin $(v))),$(v)=$($(v)))))
+# choice of picture, of build folder and of recording
+SETTINGS = $(strip $(DONT_USE) $(foreach v,$(filter-out MAKEFLAGS PICTURE BUILD RECORD,$(.VARIABLES)),$(if $(filter command line,$(origin $(v))),$(v)=$($(v)))))
 
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+VIEW_SDC_FILES = $(SDC_FILES) constraints/shift_resets.sdc
 
 .PHONY: synth floorplan floorplan-stage place place-stage check-place check-floorplan check-floorplan-fails clean-flow \
         cts cts-stage check-clock-skew check-clock-skew-fails grt grt-stage route route-stage gds gds-stage \
@@ -180,7 +181,7 @@ gds-stage:
 
 # Hand-off views, one session a corner
 views: gds
-	@flow/scripts/stage.sh views $(STAMPS) $(STAMPS)/gds.sha flow/scripts/views.tcl $(SDC_FILES) -- \
+	@flow/scripts/stage.sh views $(STAMPS) $(STAMPS)/gds.sha flow/scripts/views.tcl $(VIEW_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory views-stage
 
 views-stage:
@@ -193,17 +194,17 @@ views-stage:
 	    > /dev/null || exit 1; \
 	  grep "^views:" $(VIEWS_DIR)/views_$$corner.log; \
 	done
-	for sdc in $(SDC_FILES); do cp $$sdc $(VIEWS_DIR)/porphyry_$$(basename $$sdc); done
+	for sdc in $(VIEW_SDC_FILES); do cp $$sdc $(VIEWS_DIR)/porphyry_$$(basename $$sdc); done
 
 # Sign-off timing of the routed design
 timing: gds
-	signoff run signoff/porphyry.toml --only timing --out build/signoff-timing -j 8
+	signoff run signoff/porphyry.toml -D build=$(BUILD) --only timing --out build/signoff-timing -j 8
 
 # Full sign-off of the routed design, then the project's own checks, which
-# run even when the sign-off fails
+# run even when the sign-off fails. RECORD=1 writes runs/signoff.csv anew.
 signoff: gds views
 	@status=0; \
-	signoff run signoff/porphyry.toml --out build/signoff-full -j 8 || status=1; \
+	signoff run signoff/porphyry.toml -D build=$(BUILD) --out build/signoff-full -j 8 $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

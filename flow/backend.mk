@@ -11,3 +11,8 @@ export CTS_SNAPSHOTS = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
+
+# Global route repair
+# Slews on the extracted routed design read up to 9% above those on global
+# route wires (signoff-r2), so repair_design aims 15% below the limit.
+export SLEW_MARGIN = 15

@@ -117,11 +117,22 @@ foreach entry $order {
     incr position
   }
 
-  # Move scan_out off its tie cell and onto the last flop
+  # Drive scan_out from the last flop through a buffer
+  # The flow buffers its ports before this step, but not one that is tied to
+  # a constant, so scan_out gets its buffer here, placed on the last flop.
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$out_bterm getNet]
+  set last [lindex $list end 2]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_out_net_$chain]
+  [$port_buffer findITerm A] connect $previous
+  [$port_buffer findITerm Y] connect $port_net
   $out_bterm disconnect
-  $out_bterm connect $previous
+  $out_bterm connect $port_net
+  $port_buffer setLocation {*}[$last getLocation]
+  $port_buffer setPlacementStatus PLACED
+
+  # Remove the tie cell once nothing reads it
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tie_net getITerms] {

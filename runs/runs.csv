@@ -9,3 +9,4 @@ route-n8-r1,29c3f4f,detailed route (stopped),8,54836,not read,not read,not read,
 grt-n8-r2,3b809a8,global route,8,52599,2.0,0,18.7,0,not run,23781,55.8,grt-n8-r2.rst
 route-n8-r2,3b809a8,detailed route and GDS,8,52599,9.1,0,11.3,0,6,23781,55.7,route-n8-r2.rst
 signoff-r2,3b809a8,full sign-off,8,52599,24.9,0,-15.5,0,6,23781,55.7,signoff-r2.rst
+closure-r2,3b809a8,repair on the routed database (stopped),8,52619,9.1,0,11.3,0,not read,23781,not read,closure-r2.rst

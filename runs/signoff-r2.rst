@@ -50,10 +50,11 @@ with the same reason.
 ``electrical``: 17 to 30 pins over the 0.32 ns slew limit, by at most 29 ps,
 at high-fanout nets that the flow sized with estimated wires; and six
 ``scan_out`` ports driven straight by the last flop of their chain, because
-the chains are stitched after the flow buffers its ports. The new
-``closure`` stage (``flow/closure.tcl``) buffers those ports and repairs
-slew, setup and hold on the extracted routed design. The flow's extraction
-read the same slews as sign-off's (``place8364/A`` 339.2 ps in both).
+the stitching moved each port off the buffer that the flow had put on it.
+A repair stage on the routed database was tried and stopped (see
+``closure-r2``). The stitching now keeps each port's buffer, and repair
+after global route aims 15% below the slew limit. The flow's extraction read
+the same slews as sign-off's (``place8364/A`` 339.2 ps in both).
 
 Own checks
 ----------
@@ -72,6 +73,14 @@ The utilization of the final layout is 55.7%, below the 56% from which the
 outline was computed, because the HB delay cells replaced buffers in hold
 repair after the outline was frozen. The macro power miss is the known one.
 
-Not run: the hand-off views were written after this sign-off, and the
-``record`` check had nothing to compare against, since this run wrote
-``runs/signoff.csv`` for the first time.
+Hand-off views
+--------------
+
+``make views-stage`` then wrote the views of the same database: GDS, netlist,
+LEF, and Liberty and SPEF for SS, TT and FF, each corner in an OpenROAD
+session of its own, and the SDC files of both modes. Each corner's Liberty
+has its own clock-to-output, for example ``res_valid`` rises 475 ps (SS),
+338 ps (TT) and 259 ps (FF) after ``core_clk`` at the smallest load.
+
+Not run: the ``record`` check had nothing to compare against, since this run
+wrote ``runs/signoff.csv`` for the first time.

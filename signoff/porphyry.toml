@@ -4,10 +4,14 @@ include = "signoff/porphyry.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+# the flow's build folder (make's BUILD)
+build = "build/porphyry"
+
 [files]
-synth = "build/porphyry/results/asap7/porphyry/base/1_2_yosys.v"
-odb = "build/porphyry/results/asap7/porphyry/base/6_final.odb"
-gds = "build/porphyry/results/asap7/porphyry/base/6_final.gds"
+synth = "$build/results/asap7/porphyry/base/1_2_yosys.v"
+odb = "$build/results/asap7/porphyry/base/6_final.odb"
+gds = "$build/results/asap7/porphyry/base/6_final.gds"
 
 # modes
 [[mode]]

@@ -25,10 +25,11 @@ done
 shift
 
 # Hash file contents by name, and literal settings as text
+# Stamps are named without their folder, so that a build folder can be moved.
 hash=$(
   for input in "${inputs[@]}"; do
     if [ -f "$input" ]; then
-      printf '%s ' "$input"
+      printf '%s ' "${input#"$stamp_dir"/}"
       sha256sum < "$input"
     else
       printf 'setting %s\n' "$input"
