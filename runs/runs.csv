@@ -10,3 +10,6 @@ grt-n8-r2,3b809a8,global route,8,52599,2.0,0,18.7,0,not run,23781,55.8,grt-n8-r2
 route-n8-r2,3b809a8,detailed route and GDS,8,52599,9.1,0,11.3,0,6,23781,55.7,route-n8-r2.rst
 signoff-r2,3b809a8,full sign-off,8,52599,24.9,0,-15.5,0,6,23781,55.7,signoff-r2.rst
 closure-r2,3b809a8,repair on the routed database (stopped),8,52619,9.1,0,11.3,0,not read,23781,not read,closure-r2.rst
+route-n8-r3,5819f52,detailed route and GDS,8,52646,not read,not read,not read,0,0,23781,55.8,route-n8-r3.rst
+signoff-r3,5819f52,full sign-off,8,52646,30.2,0,5.6,0,0,23781,55.8,signoff-r3.rst
+grt-n8-r4,1d483da,global route,8,52727,0.3,0,20.0,0,not run,23781,55.8,grt-n8-r4.rst

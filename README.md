@@ -10,72 +10,73 @@ and copies only the words that changed. The block is one flat level,
 `porphyry`, built from SystemVerilog to GDS on ASAP7 at 1.0 GHz with
 OpenROAD-flow-scripts.
 
-![Routed design](runs/route-n8-r2.png)
+![Routed design](runs/route-n8-r3.png)
 
-The picture shows the routed design of run `route-n8-r2`: the lane band with
+The picture shows the routed design of run `route-n8-r3`: the lane band with
 eight regfiles along the south edge, the spine, and the store band of six
-columns of two stores, with fill cells in light blue, flops dark blue and
-clock cells orange.
+columns, each an entry store under a best store, with fill cells in light
+blue, flops dark blue and clock cells orange.
 
 ## Targets and results
 
 Timing, power, drop and the routing, DRC and LVS results are sign-off's, from
-run `signoff-r2` on the database of `route-n8-r2`, whose flow inputs are those
-of commit `3b809a8`; the sign-off configuration and own checks are those of
-commit `c15b2f3`. Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup
-and 8 ps hold uncertainty, with parasitics extracted from the routed layout.
-Figures that rest on the macros' typical-only views are estimates. The run
-table is `runs/runs.csv`, and each run has a record beside it.
+run `signoff-r3` on the database of `route-n8-r3`, whose flow inputs are
+those of commit `5819f52`; the sign-off configuration, constraints and own
+checks are those of commit `1d483da`. Timing is at SS (0.63 V, 100 C) with 5%
+OCV, 30 ps setup and 8 ps hold uncertainty, with parasitics extracted from
+the routed layout. Figures that rest on the macros' typical-only views are
+estimates. The run table is `runs/runs.csv`, and each run has a record beside
+it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bin throughput | 1 bin per lane per cycle | 1.000 on every lane (`bench_lane_bins_per_cycle`) | `signoff-r2` |
-| core_clk setup | 1.0 GHz at SS | WNS +24.9 ps (SS), +189.2 ps (TT), +257.7 ps (FF) | `signoff-r2` |
-| Hold, functional mode | clean at every corner | +13.8 ps at FF, +40.4 ps at SS | `signoff-r2` |
-| Hold, shift mode | clean at every corner | -15.5 ps at FF on one path (`core_rst_n` to its synchronizer): missed, constraint corrected | `signoff-r2` |
-| Slew | at most 0.32 ns | 30 pins over by at most 29 ps: missed, the flow now repairs with a 15% margin | `signoff-r2` |
-| Port buffers | every port | 6 `scan_out` ports unbuffered: missed, the stitching now keeps the port buffers | `signoff-r2` |
-| Routing | clean | 6 M4 spacing markers at the stores: missed, floorplan corrected | `route-n8-r2` |
-| DRC, LVS, equivalence | clean | clean | `signoff-r2` |
-| Port-register skew | 50 ps core_clk, 100 ps axi_clk | 10.0 ps and 7.4 ps at SS | `signoff-r2` |
-| core_clk to axi_clk skew | within 30 ps at SS | +5.6 ps | `route-n8-r2` (`check-clock-skew`) |
-| Static IR drop | 2% per rail | VDD 0.62%, VSS 0.78% (workload power, estimate) | `signoff-r2` |
-| Power | | 28.75 mW on the workload at TT (estimate) | `signoff-r2` |
+| Bin throughput | 1 bin per lane per cycle | 1.000 on every lane (`bench_lane_bins_per_cycle`) | `signoff-r3` |
+| core_clk setup | 1.0 GHz at SS | WNS +30.2 ps (SS), +182.9 ps (TT), +246.0 ps (FF) | `signoff-r3` |
+| Hold, functional mode | clean at every corner | +11.5 ps at FF, +41.5 ps at SS | `signoff-r3` |
+| Hold, shift mode | clean at every corner | +5.6 ps at FF | `signoff-r3` |
+| Slew | at most 0.32 ns | 18 pins over at SS, worst 352.7 ps: missed, the flow now repairs with a 15% margin | `signoff-r3` |
+| Port buffers | every port | 7 `scan_out` ports unbuffered: missed, the stitching now adds their buffers | `signoff-r3` |
+| Routing | clean | clean | `signoff-r3` |
+| DRC, LVS, equivalence | clean | clean | `signoff-r3` |
+| Port-register skew | 50 ps core_clk, 100 ps axi_clk | 17.7 ps and 8.1 ps at SS | `signoff-r3` |
+| core_clk to axi_clk skew | within 30 ps at SS | +14.8 ps | `signoff-r3` (`check-clock-skew`) |
+| Static IR drop | 2% per rail | VDD 0.75%, VSS 0.69% (workload power, estimate) | `signoff-r3` |
+| Power | | 28.78 mW on the workload at TT (estimate) | `signoff-r3` |
 | Outline | 1.4:1, 56% utilization, fixed at RTL freeze | frozen: core 182.358 x 130.410 um, die 184.518 x 132.570 um (24,462 um2) | `freeze` |
-| Utilization of the layout | 56% | 55.7%: below, see `signoff/pending` | `signoff-r2` (`make targets`) |
-| Instances | about 50,000 | 52,599 | `signoff-r2` (`make targets`) |
+| Utilization of the layout | 56% | 55.8%: below, see `signoff/pending` | `signoff-r3` (`make targets`) |
+| Instances | about 50,000 | 52,646 | `signoff-r3` (`make targets`) |
 | Macros | 16 to 20 | 20 (8 lanes) | `lane-count` |
-| SLVT share | at most 32% | 12.8% | `signoff-r2` (`make targets`) |
-| Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | `signoff-r2` (`make macro-power`) |
-| Macro power, all-distinct stream | same | 6.12 to 6.13 mW a regfile (estimate): missed | `signoff-r2` (`make macro-power`) |
-| Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | `route-n8-r2` |
-| Bench coverage | 90% of lines and branches | pass (97.5% and 97.8% in `make mutants`) | `signoff-r2` |
-| Bench mutants | 85% of 30, 70% of 20 in control | pass | `signoff-r2` |
+| SLVT share | at most 32% | 12.8% | `signoff-r3` (`make targets`) |
+| Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | `signoff-r3` (`make macro-power`) |
+| Macro power, all-distinct stream | same | 6.13 mW a regfile (estimate): missed | `signoff-r3` (`make macro-power`) |
+| Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | `route-n8-r3` |
+| Bench coverage | 90% of lines and branches | pass | `signoff-r3` |
+| Bench mutants | 85% of 30, 70% of 20 in control | pass | `signoff-r3` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its
 vectors, the two Murphi models, the RTL of every unit at 8 lanes, the
 self-checking testbench (12 runs), the constraints of both modes, and the
-flow from synthesis to GDS on the designed floorplan, with scan chains
-stitched and the crossing skew matched. The RTL is frozen, and the outline is
-fixed. One full sign-off has run on the routed design (`signoff-r2`): 24
-checks pass, among them setup at every corner, functional hold, DRC, LVS,
-equivalence, gate-level simulation and IR drop.
+flow from synthesis to GDS and hand-off views on the designed floorplan,
+with scan chains stitched and the crossing skew matched. The RTL is frozen,
+and the outline is fixed. Two full sign-off runs have been made on routed
+designs. In the later one (`signoff-r3`), 25 checks pass, among them setup
+and hold in both modes at every corner, routing, DRC, LVS, equivalence,
+gate-level simulation and IR drop.
 
-Open: the design is not signed off. `signoff-r2` failed on six routing
-markers at the store pins, 30 slew pins, six unbuffered `scan_out` ports and
-one shift-mode hold path on the raw reset. Each has a fix in the repository
-(floorplan gap, port buffers kept at stitching, a 15% slew margin after
-global route, shift-mode reset constraint) that no full sign-off run has
-confirmed yet. A repair stage on the routed database was tried and stopped,
-because the detailed router routed every net again (`closure-r2`). The
-all-distinct-context stream misses the macro power budget, which the
-Liberty's 1.345 pJ per clock edge makes unreachable, and the final
-utilization is 0.3 points under 56%. Every miss is listed in
-`signoff/pending`. The freeze ECO's RTL change and tests are in `eco/` and
-pass on the patched RTL; the change on the routed database is not built.
-Known weaknesses of the verification are listed in `doc/verification.rst`.
+Open: the design is not signed off. `signoff-r3` still fails on 18 slew pins
+and seven unbuffered `scan_out` ports. The flow now adds those port buffers
+at stitching and repairs slew with a 15% margin after global route, which a
+placement has confirmed for the buffers; no routed design has them yet. A
+repair stage on the routed database was tried and stopped, because the
+detailed router routed every net again (`closure-r2`). The all-distinct
+context stream misses the macro power budget, which the Liberty's 1.345 pJ
+per clock edge makes unreachable, and the final utilization is 0.2 points
+under 56%. Every miss is listed in `signoff/pending`. The freeze ECO's RTL
+change and tests are in `eco/` and pass on the patched RTL, and the change on
+the routed database is not built. Known weaknesses of the verification are
+listed in `doc/verification.rst`.
 
 ## Using the repository
 
