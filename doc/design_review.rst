@@ -84,9 +84,59 @@ No. Failing case                                                 Severity Fix   
     bin is still in the pipeline.
 18  With the freeze ECO, a group that is unfrozen while its      medium   A ``FREEZE`` write waits until no lane is streaming or       model ``lane_pipeline`` (variant
     bins are in flight leaves a later bin that skipped its read           draining (row 19), so no group changes while its bins are    ``FREE_FREEZE`` fails); bench
-    behind a frozen source with no bypass and no read data.               in flight, and a frozen bin always reads the regfile.        ``freeze`` in the ECO revision
+    behind a frozen source with no bypass and no read data.               in flight, and a frozen bin always reads the regfile.        ``slices`` in the ECO revision
 19  With the freeze ECO, a group frozen between two bins on one  high     A ``FREEZE`` write waits until no lane is streaming or       model ``lane_pipeline`` (variant
     context lets a third frozen bin take the second's stage-2             draining, so every bin in flight on a context has one flag.  ``FREE_FREEZE`` fails); bench
-    state, which predates the first bin's update, while its               The lane model now takes the stage-3 bin's state in stage 2  ``freeze`` in the ECO revision
+    state, which predates the first bin's update, while its               The lane model now takes the stage-3 bin's state in stage 2  ``slices`` in the ECO revision
     forward is cut, so the first update is lost.                          as the RTL does, which it had left out.
 === ============================================================ ======== ============================================================ =====================================
+
+ECO review
+----------
+
+The freeze ECO's RTL and test patches were reviewed by working cases through
+them cycle by cycle, against the routed base where a figure was needed.
+
+=== ============================================================ ======== ============================================================ =====================================
+No. Failing case                                                 Severity Fix                                                          Covered by
+=== ============================================================ ======== ============================================================ =====================================
+20  With the freeze ECO as patched, each lane adds three flag    high     Gate the D inputs of the ``store_we`` and ``fwd_sel`` flops  ECO run: instance count of the script
+    flops, a group compare with the enable (five cells), the              with the stage-3 flag, which gives both the same value in    against 150, and equivalence with the
+    read force and two output gates. The flags pass QN to D with          every cycle and drops the stage-4 flag, and decode the wait  patched RTL (to be added)
+    no logic between them, and 3,812 of the routed base's 6,434           from bit 1 of each lane's state. The estimate falls to 155,
+    scan inputs needed a hold buffer, so each new link costs              so the ECO script must report its count and fail above 150
+    about 0.6 more. That is about 14 cells a lane and 112 for             (specification, section ECO readiness, updated). Placing the
+    eight. The register block adds about 58 with its decode of            group and enable in reserved bits of an existing core-side
+    0x020 on both sides, and the five FREEZE nets need about 10           register would save the AXI-side decode, about 16 more.
+    buffers over their 155 um, about 180 in all against the
+    limit of 150.
+21  A frozen bin that still sets its word's dirty bit (the dirty low      Read ``COPIED`` with the other registers after each frozen   bench ``slices`` in the ECO revision,
+    bits enabled by ``store_we`` instead of ``store_write``)              section. The case then expects 0x00000C81 at line 1113 of    once the test patch reads ``COPIED``
+    passes the ECO bench, 16 of 16 runs. The freeze section of            ``slices.txt``, the variant returns 0x00000CB4 and fails,
+    ``slices`` never reads ``COPIED`` before the core reset               and the patched RTL passes.
+    clears it, and the generated ``slices.txt`` is the same
+    whether the model sets the bit or not, so the rule that a
+    frozen bin sets no dirty bit goes unchecked.
+22  Lane 0 streams and a ``FREEZE`` write waits. Lane 1 is       low      The interface, section Context-group freeze, now gives both  ECO bench: a first bin on a bound
+    bound, and its first bin is accepted in cycle t. If lane 0            outcomes, says that either can occur for a first bin offered lane while a ``FREEZE`` write waits
+    still streams in t, lane 1 is streaming at t+1, its                   before the response, and says that every access after a      on another lane's candidate, priced
+    candidate takes the old value and the write waits for it              waiting write waits with it.                                 with the old value, and a ``STATUS``
+    too. If lane 0 became done by t, the write takes effect in t                                                                       read behind the write (to be added)
+    and the bin reads the new value in its stage 1 at t+1. The
+    interface gave neither outcome, and it said that a
+    ``FREEZE`` read does not wait, while a read issued after the
+    waiting write waits behind it.
+=== ============================================================ ======== ============================================================ =====================================
+
+The other cases were worked through and found sound. A ``FREEZE`` write behind
+a lane that streams on waits without deadlock, because no command or init write
+is needed to drain a lane, an AXI reset during the wait drops it without a
+response, a core reset answers it with SLVERR and clears ``FREEZE``, and after
+a core reset the unreset flags leave the pipeline within three cycles while
+every lane stays idle until a restore. Because of the wait no group changes
+while its bins are in flight, frozen and free bins at distances 1 to 5 on one
+context, one word or other words resolve through every stage-2 source and the
+combining word, and the forced read of a frozen bin never meets a write of its
+own word. The update loop keeps 198.2 ps of routed setup slack at SS in its
+worst lane (lane 5, from ``fwd_sel``), so even the patch's gate on ``fwd_sel``
+leaves far more than the 50 ps kept for it.

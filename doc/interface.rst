@@ -225,7 +225,25 @@ A ``FREEZE`` write waits until no lane is streaming or draining, and its
 AXI response waits with it. Its value then holds for every bin of the next
 candidates, so a candidate is either frozen in the group or not, from its
 first bin to its last. To let the write complete, offer no first bin of a new
-candidate until the response has arrived. A ``FREEZE`` read does not wait.
+candidate until the response has arrived. A ``FREEZE`` read does not wait for
+the lanes. Note that the register block still serves one access at a time, so
+every access issued after a waiting write, a read of ``STATUS`` or ``FREEZE``
+included, waits behind it. An AXI reset drops a waiting write without a
+response, and a core reset answers it with SLVERR and clears ``FREEZE``.
+
+The write takes effect at the first core cycle in which no lane is streaming
+or draining.
+
+================================================ ===========================================================
+Requests                                         Outcome
+================================================ ===========================================================
+a waiting ``FREEZE`` write and a candidate's     a first bin accepted before the write takes effect makes its
+first bin                                        lane streaming, so the candidate is priced with the old
+                                                 value and the write also waits for it to drain. A first bin
+                                                 accepted in the cycle in which the write takes effect, or
+                                                 later, takes the new value. For a first bin offered before
+                                                 the response has arrived, either outcome can occur
+================================================ ===========================================================
 
 A frozen bin sets no dirty bit, since it stores nothing, so a later dirty
 copy moves only the words that other bins changed. Otherwise ``FREEZE`` does

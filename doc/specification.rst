@@ -456,11 +456,17 @@ core-side registers, written through the existing request path, so the ECO adds
 no path between the clocks. In each lane it adds:
 
 * a compare of the stage-1 bin's ``ctx[7:4]`` (net ``read_ctx``) with the
-  group, registered with the bin as its frozen flag;
-* a gate on ``store_we``, fed by the stage-4 bin's own frozen flag;
-* a two-input gate on ``fwd_sel``, fed by the frozen flag of the stage-4 bin,
-  which is the source of the forward;
+  group, registered with the bin as its frozen flag in stages 2 and 3;
+* a gate on the D input of the ``store_we`` flop, fed by the stage-3 bin's
+  frozen flag;
+* a gate on the D input of the ``fwd_sel`` flop, fed by the same flag,
+  because the stage-3 bin becomes the source of the forward at that edge;
 * a gate on ``read_enable`` that cancels the read skip when the bin is frozen.
+
+Gated at their D inputs, ``store_we`` and ``fwd_sel`` have in every cycle the
+value that a gate on their outputs, fed by a stage-4 flag, would give them.
+This saves the stage-4 flag in each lane, and it keeps the qualifier off the
+update loop and off the large fanout of ``store_we``.
 
 A frozen bin therefore reads the regfile, is priced from the state before it,
 and neither stores nor forwards its update. A later bin on the same context
@@ -472,17 +478,49 @@ frozen flag. Without the wait, a frozen bin right behind a bin that is not
 frozen would pass the older state in its stage-2 base state to the next bin,
 whose forward is then cut, and that bin would lose the older bin's update.
 With one flag per context, the read skip needs to be cancelled only for the
-frozen bin itself, and the gates stay on the named nets. The lane pipeline
+frozen bin itself. The lane pipeline
 model checks the three gates with the flag changing only while the lane is
 empty, and fails when the read skip is kept for a frozen bin or when the flag
 may change in any cycle.
+
+The core register block decodes the wait from bit 1 of each lane's state,
+which is set in streaming and draining only.
 
 The base keeps the nets ``fwd_sel``, ``store_we``, ``read_enable`` and
 ``read_ctx`` named through the flow (the placer would otherwise remove the
 synthesis buffer that carries the name of ``fwd_sel``), keeps 50 ps of setup
 slack on the update loop, leaves free sites near each lane's update logic, and
 writes its scan chain order, so that the ECO can stitch its flops into the
-nearest chain.
+nearest chain. The ECO finds the ``store_we`` and ``fwd_sel`` flops by their
+instance names.
+
+The ECO may add at most 150 instances. The estimate below is taken from the
+routed base. Every new flop is an SDFHx1 stitched into a chain, and 3,812 of
+the base's 6,434 scan inputs carry a hold buffer, so each new chain link, and
+each link from a flag flop straight to the next, is counted at 0.6 of a
+buffer. The five ``FREEZE`` nets run about 155 um from the core registers, at
+(110, 78) um, to the read stages of the lanes between x = 16 and 130 um, and
+are counted at two buffers each.
+
+================================================== =====
+Added cells                                        Count
+================================================== =====
+flag flops, two in each lane                       16
+group compare with the enable, five in each lane   40
+read force, one in each lane                       8
+gates on the ``store_we`` and ``fwd_sel`` D inputs 16
+hold buffers on 24 new links in the lanes          15
+``FREEZE`` flops                                   5
+write, strobe and read logic of ``FREEZE``         21
+wait on the lane states and the request gate       5
+decode of 0x020 as a core-side address (AXI side)  16
+hold buffers on 5 new links in the register block  3
+buffers on the five ``FREEZE`` nets                10
+total                                              155
+================================================== =====
+
+The estimate is within its accuracy of the limit, so the ECO script reports
+its count, and a count above 150 fails the ECO.
 
 Floorplan
 ---------

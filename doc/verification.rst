@@ -30,7 +30,11 @@ Testbench
 drives every port as the encoder would, checks every result, AXI response and
 read value, and checks the port rules every cycle (``bin_ready`` after a
 ``last`` bin, ready outputs during and around each reset, the result latency
-of 7 cycles). It has 12 runs, each ending ``BENCH PASS``:
+of 7 cycles). While a valid input is low, the bench drives random values on
+its address and data buses (``s_axi_awaddr``, ``s_axi_wdata``, ``s_axi_wstrb``,
+``s_axi_araddr``, ``bin_data`` and ``cmt_data``), new ones in every cycle of
+its clock, as AXI and the interface allow. It has 12 runs, each ending
+``BENCH PASS``:
 
 ================== ================================================================
 Run                What it covers
@@ -47,7 +51,8 @@ slices             two slices of different QP with no reset between, init rewrit
                    of all and of a few words
 backpressure       ``res_ready`` held low across several lanes' ``last`` bins
 errors             malformed commands, idle-lane commands, level mismatch, every
-                   register, DECERR and SLVERR, a write and a read in one cycle
+                   register, DECERR and SLVERR, a write and a read in one cycle, a
+                   read followed by a write in the next axi cycle
 init_during_copy   init writes issued while a full copy runs
 core_reset         core reset in mid-traffic and mid-copy, offers around it
 axi_reset          AXI reset in mid-traffic, offers and accesses around it
@@ -62,26 +67,128 @@ Coverage and mutants
 --------------------
 
 ``make mutants`` runs the sign-off tool's coverage and mutant checks on the
-bench. The runs cover 97.5% of the RTL's lines and 97.8% of its branches, and catch
-27 of 30 mutants over all modules (3 more proved equivalent) and 20 of 20 in
-control logic (2 more proved equivalent, 1 set aside by the tool's rule for
-macro pins).
+bench. The check draws 30 mutants over all modules and 20 more in control
+logic.
+
+================================ ============ ===========
+Figure                           Before       Now
+================================ ============ ===========
+Lines covered                    97.5%        97.5%
+Branches covered                 97.8%        97.8%
+Mutants caught, all modules      27 of 30     28 of 30
+Mutants caught, control logic    20 of 20     19 of 20
+================================ ============ ===========
+
+The earlier figures are those of the run that added the ``race`` operation.
+In both runs 3 more mutants over all modules and 2 in control logic were
+proved equivalent and replaced. In the earlier run the tool set one more
+control mutant aside by its rule for macro pins, and in the current run that
+same mutant survives (see below).
+
+The write-address register of ``axi_regs`` reloaded while a read is accepted
+(``state[1]`` stuck at 0 in the address load) is now caught by the ``errors``
+run. It survived because the bench never offered a write while the register
+block was taking a read. The run now issues a read of a core-side register
+and offers a write in the next axi cycle (``axi_read_write``), so the
+mutant's address follows the write bus and the read returns the wrong
+register. Random values on the idle AXI buses alone do not catch it, because
+the reload needs ``s_axi_awvalid`` and ``s_axi_wvalid`` high. This was checked
+on a copy of the RTL with the mutant written in by hand.
 
 The surviving mutants, and why each is still standing:
 
-* The rate clear on a ``last`` bin (``update_lane``) stuck off. A restore,
-  which always comes before a lane's next candidate, clears the rate too, so
-  no input sequence shows the difference.
-* The write-address register of ``axi_regs`` reloaded while a read is in
-  progress. A master that keeps to AXI holds ``s_axi_awaddr`` stable while
-  ``s_axi_awvalid`` is high, so the bench cannot show it.
-* A copy read enable of one lane stuck high (``copy_engine``). It adds regfile
-  reads that no output uses, so it changes only power.
+* The rate clear on a ``last`` bin (``update_lane``) stuck off. The rate
+  register then keeps the candidate's sum after ``price_last`` instead of
+  zero. The sum reaches a port only through the result slot, which is loaded
+  from ``rate_total`` in the ``price_last`` cycle itself, before the clear.
+  After the ``last`` bin the lane is draining or done, ``open_next`` is low and
+  no bin is accepted, so ``price_body`` stays low and the rate is never read
+  again until the lane is bound. Only ``restore_done`` binds a lane, and it
+  clears the rate in the same edge. A command waits while its lanes are
+  streaming or draining, so ``restore_done`` always comes after the
+  ``price_last`` edge. A core reset clears the rate as well. No input
+  sequence therefore shows the difference.
+* A copy read enable of one lane stuck high (``copy_engine``,
+  ``lane_copy_read_enable[7]``). While lane 7 is held by a copy, its regfile
+  is then read in every cycle at the copy engine's current address. The copy
+  engine samples a source lane's read data only in the cycle after its own
+  read, when the address is the same, and the lane's stage-2 select uses the
+  read data only for a bin whose own read was enabled, and no bin is in the
+  lane while the copy engine owns its regfile. The extra reads only add
+  power. The sign-off
+  tool does not let the bench reach inside ``dut``, and the netlist that
+  gate-level simulation runs has no such hierarchy, so the bench has no probe
+  on the regfile pins and no count of reads to compare with ``COPIED``.
+* The command register's load in ``version_manager`` stuck on in the idle
+  state (``'cmt_valid && cmt_ready'`` stuck at 1 for ``command_mask``). The
+  mask then follows ``cmt_data`` in every idle cycle. Every command loads it
+  again in its acceptance cycle, and nothing reads the mask before the next
+  state, so no output changes. The tool set it aside while the bench held
+  ``cmt_data`` at the last command. Now that ``cmt_data`` is random while
+  ``cmt_valid`` is low, the mask differs inside the block while idle, the
+  tool's proof is not decided in time, and the mutant stays a survivor.
 
 A mutant in the lane's hold handling survived until the ``race`` operation was
 added to the hazards run. It offers a candidate's first bin 0 to 5 cycles
 after a restore of the same lane is accepted, and checks the rate of whichever
 order the ports show (18 races, 12 won by the bin and 6 by the command).
+
+Freeze ECO tests
+----------------
+
+The ECO's tests are in ``eco/tests.patch``, which applies after
+``eco/rtl.patch`` with no fuzz and adds the ``FREEZE`` register to the model
+(``Porphyry(eco=True)``), the generator's ECO sections, the bench's write-wait
+check and the regenerated vectors. Run ``eco/apply.sh`` and then the command at
+the top of ``eco/porphyry-eco-rtl.toml``. In the patched copy the generator
+writes the ECO revision's files, and ``--base`` gives the base files. The 12 runs stay
+the same, and four of them carry the ECO checks:
+
+================== ================================================================
+Run                ECO checks
+================== ================================================================
+slices             fields and byte strobes of ``FREEZE``. A frozen group priced and
+                   not updated, followed by a commit and a save whose frozen
+                   contexts are later priced unfrozen. A frozen context revisited 1,
+                   2, 3, 4, 5, 6 and 8 cycles later over frozen bins, free bins or
+                   an idle wait, and its other half. Free contexts revisited over
+                   frozen bins. Group and enable changed between candidates.
+                   ``FREEZE`` written while every lane streams (enable, disable,
+                   enable again and a new group) and while short candidates drain.
+                   A new slice with a group frozen, and a core reset when quiet.
+core_reset         a core reset in mid-traffic with group 9 frozen and a
+                   ``FREEZE`` write waiting, a read of ``FREEZE`` as the first
+                   access after the reset, then candidates priced unfrozen
+axi_reset          an AXI reset in mid-traffic with group 3 frozen and a
+                   ``FREEZE`` write waiting, which the reset drops. A read of
+                   ``FREEZE`` as the first access after the reset, then candidates
+                   still priced frozen
+errors             0x024 probed for DECERR, since 0x020 is ``FREEZE``
+================== ================================================================
+
+Every candidate in these sections is redrawn until its rate differs under the
+other ``FREEZE`` value, so a lane that takes the wrong value fails. The bench
+fails if a ``FREEZE`` write is answered OKAY while it still sees a lane
+streaming, or within 6 cycles of a lane's ``last`` bin, and it prints how long
+each write issued behind the lanes waited (6 to 632 cycles in ``slices``).
+``STATUS``, ``BINS``, ``COMMANDS``, ``COPIED`` and ``FREEZE`` are read after
+each frozen section, so ``COPIED`` also checks that a frozen bin sets no
+dirty bit.
+
+All 12 runs pass on the patched RTL, and the base bench passes on the base
+RTL. The new checks were seen to fail on these copies:
+
+============================================= ==============================================
+RTL                                           First failure
+============================================= ==============================================
+base                                          ``slices``, ``core_reset`` and ``axi_reset``:
+                                              ``FREEZE`` answered DECERR
+patched, FREEZE write wait removed            ``slices``, ``core_reset``, ``axi_reset``:
+                                              FREEZE write answered while a lane streams
+patched, ``!update_frozen`` off ``fwd_sel``   ``slices``, ``axi_reset``: wrong rate
+patched, ``!update_frozen`` off ``store_we``  ``slices``, ``axi_reset``: wrong rate
+patched, frozen read not forced               ``slices``, ``axi_reset``: wrong rate
+============================================= ==============================================
 
 Murphi models
 -------------
@@ -102,13 +209,17 @@ out and lists the broken variants that each must fail.
 Known weaknesses
 ----------------
 
-* The freeze ECO's function is checked only on its patched RTL so far
-  (``eco/apply.sh``, then ``eco/porphyry-eco-rtl.toml``). In that revision the
-  ``slices`` run ends with the ``FREEZE`` checks and ``errors`` probes 0x024
-  for DECERR, and all 12 runs pass. The netlist change on the routed database
-  is not built yet.
-* A frozen bin sets no dirty bit, so ``COPIED`` is not read while a group is
-  frozen in the ECO's ``slices`` run.
+* The freeze ECO's function is checked only on its patched RTL so far, and
+  its tests have had no coverage or mutant run. The netlist change on the
+  routed database is not built yet.
+* A first bin offered while a ``FREEZE`` write waits can take either value,
+  and no run offers one, so that race is not tested.
+* The ``FREEZE`` writes that a reset cuts off rely on 300-bin candidates
+  still streaming when the reset arrives. A change of the lanes' timing could
+  let such a write complete, and the run would then fail on a rate or on the
+  register's value rather than pass.
+* Mutants that only add regfile or store reads cannot be caught, because the
+  bench sees only the ports.
 * The model works at the transaction level, so ``STATUS`` is checked only at
   ``sync`` points, and the effect of a core-side access cut off by a core reset
   is not checked.

@@ -1,17 +1,7 @@
 diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
---- a/rtl/axi_core_regs.sv
-+++ b/rtl/axi_core_regs.sv
-@@ -1,6 +1,8 @@
- // Core-side registers
- 
--module axi_core_regs #(
-+module axi_core_regs
-+  import porphyry_pkg::*;
-+#(
-   parameter int N_LANES = 6
- ) (
-   input  logic                   clock,
-@@ -19,6 +21,8 @@
+--- a/rtl/axi_core_regs.sv	2026-12-21 04:00:11.804773444 +0000
++++ b/rtl/axi_core_regs.sv	2026-12-21 04:00:20.046409097 +0000
+@@ -19,6 +19,8 @@
  
    // init path
    output logic [5:0]             slice_qp,
@@ -20,7 +10,7 @@ diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
    output logic                   init_request_valid,
    output logic [6:0]             init_request_address,
    output logic [27:0]            init_request_values,
-@@ -43,6 +47,7 @@
+@@ -43,6 +45,7 @@
    localparam logic [9:0] BINS_WORD = 10'h005;
    localparam logic [9:0] COMMANDS_WORD = 10'h006;
    localparam logic [9:0] COPIED_WORD = 10'h007;
@@ -28,7 +18,7 @@ diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
  
    typedef enum logic [1:0] {
      IDLE,
-@@ -54,6 +59,9 @@
+@@ -54,6 +57,9 @@
    bridge_state_t state;
    logic          seen;
    logic          take;
@@ -38,19 +28,18 @@ diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
    logic          init_access;
    logic [31:0]   byte_mask;
    logic [31:0]   read_value;
-@@ -66,8 +74,23 @@
+@@ -66,8 +72,22 @@
    logic [3:0]    bins_this_cycle;
    logic [31:0]   status;
  
 +  // Hold a FREEZE write while any lane is streaming or draining
 +  // Every bin in flight on one context must carry the same frozen flag,
-+  // because a frozen bin passes its stage-2 state on to the next bin.
++  // because a frozen bin passes its stage-2 state on to the next bin. State
++  // bit 1 is set in exactly those two lane states.
 +  always_comb begin
 +    lanes_active = 1'b0;
 +    for (int lane = 0; lane < N_LANES; lane++) begin
-+      lanes_active = lanes_active
-+                   || (lane_state[3*lane +: 3] == LANE_STREAMING)
-+                   || (lane_state[3*lane +: 3] == LANE_DRAINING);
++      lanes_active = lanes_active || lane_state[3*lane + 1];
 +    end
 +  end
 +
@@ -63,7 +52,7 @@ diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
    assign init_access = (request_address[9:7] == 3'b010);
    assign byte_mask = {{8{request_strobe[3]}}, {8{request_strobe[2]}}, {8{request_strobe[1]}}, {8{request_strobe[0]}}};
  
-@@ -92,7 +115,7 @@
+@@ -92,7 +112,7 @@
      end else begin
        if (take) begin
          seen <= 1'b1;
@@ -72,7 +61,7 @@ diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
          seen <= 1'b0;
        end
  
-@@ -123,7 +146,7 @@
+@@ -123,7 +143,7 @@
            if (init_done) begin
              init_valid <= 1'b0;
              acknowledge_data <= '0;
@@ -81,7 +70,7 @@ diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
                state <= ANSWER;
                acknowledge <= 1'b1;
              end else begin
-@@ -133,7 +156,7 @@
+@@ -133,7 +153,7 @@
          end
  
          ANSWER: begin
@@ -90,7 +79,7 @@ diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
              state <= IDLE;
              acknowledge <= 1'b0;
            end
-@@ -158,6 +181,7 @@
+@@ -158,6 +178,7 @@
        BINS_WORD: read_value = bin_count;
        COMMANDS_WORD: read_value = command_count;
        COPIED_WORD: read_value = copied_count;
@@ -98,7 +87,7 @@ diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
        default: read_value = '0;
      endcase
    end
-@@ -171,6 +195,21 @@
+@@ -171,6 +192,21 @@
      end
    end
  
@@ -121,8 +110,8 @@ diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
    always_comb begin
      error_set = '0;
 diff -ru a/rtl/axi_regs.sv b/rtl/axi_regs.sv
---- a/rtl/axi_regs.sv
-+++ b/rtl/axi_regs.sv
+--- a/rtl/axi_regs.sv	2026-12-21 04:00:11.804907520 +0000
++++ b/rtl/axi_regs.sv	2026-12-21 04:00:11.814634409 +0000
 @@ -31,6 +31,8 @@
  
    // core side
@@ -151,8 +140,8 @@ diff -ru a/rtl/axi_regs.sv b/rtl/axi_regs.sv
      .init_request_address(init_request_address),
      .init_request_values(init_request_values),
 diff -ru a/rtl/porphyry.sv b/rtl/porphyry.sv
---- a/rtl/porphyry.sv
-+++ b/rtl/porphyry.sv
+--- a/rtl/porphyry.sv	2026-12-21 04:00:11.805547254 +0000
++++ b/rtl/porphyry.sv	2026-12-21 04:00:11.814936724 +0000
 @@ -74,6 +74,8 @@
    logic [127:0]            lane_dirty_load_value;
  
@@ -181,8 +170,8 @@ diff -ru a/rtl/porphyry.sv b/rtl/porphyry.sv
      .init_request_address(init_request_address),
      .init_request_values(init_request_values),
 diff -ru a/rtl/update_lane.sv b/rtl/update_lane.sv
---- a/rtl/update_lane.sv
-+++ b/rtl/update_lane.sv
+--- a/rtl/update_lane.sv	2026-12-21 04:00:11.805911733 +0000
++++ b/rtl/update_lane.sv	2026-12-21 04:00:15.858127991 +0000
 @@ -21,6 +21,8 @@
    input  logic         hold,
    input  logic         restore_done,
@@ -209,25 +198,15 @@ diff -ru a/rtl/update_lane.sv b/rtl/update_lane.sv
    logic        pick_update;
    logic        pick_forward;
    logic        pick_combine;
-@@ -67,6 +72,8 @@
+@@ -67,6 +72,7 @@
    logic        update_last;
    logic [STATE_BITS-1:0] base_state;
    (* keep *) logic fwd_sel;
 +  (* keep *) logic update_frozen;
-+  (* keep *) logic forward_select;
    logic [23:0] current_state;
    logic [3:0]  shift_index;
    logic [2:0]  shift_sum;
-@@ -85,6 +92,8 @@
-   // Write stage
-   logic        write_body;
-   (* keep *) logic store_we;
-+  (* keep *) logic write_frozen;
-+  (* keep *) logic store_write;
-   logic [7:0]  write_context;
-   logic [2:0]  write_candidate;
-   logic        write_last;
-@@ -184,6 +193,21 @@
+@@ -184,6 +190,20 @@
                    || read_combined;
    assign read_enable = read_valid && !read_skip;
  
@@ -243,75 +222,30 @@ diff -ru a/rtl/update_lane.sv b/rtl/update_lane.sv
 +  always_ff @(posedge clock) begin
 +    data_frozen <= read_frozen;
 +    update_frozen <= data_frozen;
-+    write_frozen <= update_frozen;
 +  end
 +
    always_ff @(posedge clock) begin
      if (reset) begin
        data_valid <= 1'b0;
-@@ -202,7 +226,7 @@
- 
-   // Pick the newest copy of the context
-   assign pick_update = !reset && update_valid && (update_context == data_context);
--  assign pick_forward = !reset && !pick_update && store_we && (write_context == data_context);
-+  assign pick_forward = !reset && !pick_update && store_write && (write_context == data_context);
-   assign pick_combine = !reset && !pick_update && !pick_forward && combine_half[data_context[0]]
-                      && (combine_address == data_context[7:1]);
-   assign pick_flush = !reset && !pick_update && !pick_forward && !pick_combine
-@@ -271,8 +295,11 @@
+@@ -240,7 +260,7 @@
+       update_value <= data_value;
+       update_candidate <= data_candidate;
+       update_last <= data_last;
+-      fwd_sel <= data_valid && pick_update;
++      fwd_sel <= data_valid && pick_update && !update_frozen;
      end
    end
  
-+  // A frozen stage-4 bin, the source of the forward, forwards nothing
-+  assign forward_select = fwd_sel && !write_frozen;
-+
-   // Close the update loop
--  assign current_state = fwd_sel ? forward_state[23:0] : base_state[23:0];
-+  assign current_state = forward_select ? forward_state[23:0] : base_state[23:0];
- 
-   always_comb begin
-     state0_shifted = fill0;
-@@ -291,7 +318,7 @@
-   // Price from the state before the update
-   assign probability_forward = {forward_state[9:0], 4'd0} + {1'b0, forward_state[23:10]};
-   assign probability_base = {base_state[9:0], 4'd0} + {1'b0, base_state[23:10]};
--  assign probability_index = fwd_sel ? probability_forward[14:8] : probability_base[14:8];
-+  assign probability_index = forward_select ? probability_forward[14:8] : probability_base[14:8];
- 
-   // Pricing runs on its own body and last flags, never on store_we, so that gating store_we
-   // never drops a cost. A plain valid flop here would be merged into store_we by synthesis.
-@@ -321,16 +348,19 @@
-     .cost(cost)
-   );
- 
-+  // A frozen bin stores nothing
-+  assign store_write = store_we && !write_frozen;
-+
-   // Merge the update into the combining word or flush it
-   assign combine_merge = (combine_half != 2'b00) && (combine_address == write_context[7:1]);
--  assign flush_enable = (combine_half != 2'b00) && !(store_we && combine_address == write_context[7:1]);
-+  assign flush_enable = (combine_half != 2'b00) && !(store_write && combine_address == write_context[7:1]);
- 
-   always_ff @(posedge clock) begin
-     if (reset) begin
-       combine_address <= 7'd0;
-       combine_data <= 56'd0;
-       combine_half <= 2'b00;
--    end else if (store_we) begin
-+    end else if (store_write) begin
-       if (combine_merge) begin
-         combine_half[write_context[0]] <= 1'b1;
-       end else begin
-@@ -367,7 +397,7 @@
-       dirty <= '0;
-     end else if (dirty_load) begin
-       dirty <= dirty_load_value;
--    end else if (store_we) begin
-+    end else if (store_write) begin
-       dirty[write_context[7:1]] <= 1'b1;
-     end
-   end
-@@ -416,7 +446,7 @@
+@@ -306,7 +326,7 @@
+       cost_index <= 7'd0;
+     end else begin
+       write_body <= update_valid && !update_last;
+-      store_we <= update_valid;
++      store_we <= update_valid && !update_frozen;
+       write_context <= update_context;
+       write_candidate <= update_candidate;
+       write_last <= update_last;
+@@ -416,7 +436,7 @@
    // Hand the regfile to the copy engine while held and quiet
    assign copy_active = hold && (state != LANE_STREAMING) && (state != LANE_DRAINING);
  

@@ -107,6 +107,15 @@ class Case:
             write_address, data, strobe, write_response, read_address, read_data, read_response))
         return read_data
 
+    def axi_read_write(self, read_address, write_address, data, strobe):
+        if ADDRESS_INIT <= write_address < ADDRESS_INIT + 4 * WORDS or write_address == ADDRESS_ERROR:
+            raise ModelError("%s: write to %03x paired with a read" % (self.name, write_address))
+        read_data, read_response = self.read_settled(read_address)
+        write_response = self.both("axi_write", write_address, data, strobe)
+        self.emit("axi_read_write %03x %08x %d %03x %08x %x %d" % (
+            read_address, read_data, read_response, write_address, data, strobe, write_response))
+        return read_data
+
     def read_settled(self, address):
         if address in SETTLED_ONLY and (self.commands_since_sync or self.lanes_since_sync):
             raise ModelError("%s: read of %03x before a sync" % (self.name, address))
@@ -794,6 +803,16 @@ def case_errors():
     case.axi_write_read(ADDRESS_SCRATCH, 0xFFFFFFFF, 0x0, ADDRESS_ID)
     case.axi_write_read(ADDRESS_SLICE_QP, 0x00000020, 0xF, ADDRESS_SCRATCH)
     case.axi_write_read(ADDRESS_SCRATCH, 0x00000000, 0xF, ADDRESS_SLICE_QP)
+
+    # The write arrives while the slave takes the read, so the read's
+    # address must not follow the write bus.
+    case.comment("read, then a write offered in the next axi cycle, read served first")
+    case.axi_read_write(ADDRESS_SLICE_QP, ADDRESS_SCRATCH, 0x5A5A0001, 0xF)
+    case.axi_read_write(ADDRESS_SCRATCH, ADDRESS_SLICE_QP, 0x00000011, 0xF)
+    case.axi_read_write(ADDRESS_SLICE_QP, ADDRESS_ID, 0xFFFFFFFF, 0xF)
+    case.axi_read_write(ADDRESS_ID, ADDRESS_SLICE_QP, 0x0000002A, 0x1)
+    case.axi_read_write(ADDRESS_SLICE_QP, ADDRESS_SLICE_QP, 0x00000020, 0xF)
+    case.axi_read_write(ADDRESS_SCRATCH, ADDRESS_SCRATCH, 0x00000000, 0xF)
 
     case.comment("decode errors")
     for address in (0x020, 0x3FC, 0x600, 0xFFC):

@@ -63,3 +63,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_bins_per_cycle"
 min = 1.0
+
+# outline, fixed at RTL freeze: 56% utilization at 1.4:1
+# (core 182.358 x 130.410 um, die 184.518 x 132.570 um)
+[[goal]]
+figure = "die_area_um2"
+max = 24461.6

@@ -99,6 +99,8 @@ module porphyry_tb;
     bit data_done;
     Access partner;
     bit paired;
+    bit after_read;
+    int delay;
   endclass
 
   class Expected;
@@ -522,6 +524,27 @@ module porphyry_tb;
         axi_queue.push_back(request);
       end
 
+      "axi_read_write": begin
+        Access request = new;
+        Access partner = new;
+        expect_words(8);
+        request.line = number + 1;
+        request.write = 1'b0;
+        request.address = axi_address(words[1]);
+        request.data = hex_word(words[2]);
+        request.response = hex_word(words[3]);
+        partner.line = number + 1;
+        partner.write = 1'b1;
+        partner.address = axi_address(words[4]);
+        partner.data = hex_word(words[5]);
+        partner.strobe = hex_word(words[6]);
+        partner.response = hex_word(words[7]);
+        partner.after_read = 1'b1;
+        partner.delay = 1;
+        request.partner = partner;
+        axi_queue.push_back(request);
+      end
+
       "sync": begin
         expect_words(1);
         sync_waiting = 1'b1;
@@ -804,8 +827,10 @@ module porphyry_tb;
       offer_probe[lane] = 1'b0;
       if (!lane_busy[lane]) begin
         bin_valid[lane] = 1'b0;
+        bin_data[16*lane +: 16] = 16'($urandom);
       end else if (gap_left[lane] > 0) begin
         bin_valid[lane] = 1'b0;
+        bin_data[16*lane +: 16] = 16'($urandom);
         gap_left[lane]--;
       end else begin
         bin_valid[lane] = 1'b1;
@@ -825,6 +850,7 @@ module porphyry_tb;
   function automatic void drive_commands();
     if (core_reset_mode) begin
       cmt_valid = 1'b0;
+      cmt_data = 16'($urandom);
       command_offer = null;
       command_offered = 1'b0;
       command_taken = 1'b0;
@@ -844,6 +870,8 @@ module porphyry_tb;
     cmt_valid = command_offered;
     if (command_offered)
       cmt_data = command_offer.data;
+    else
+      cmt_data = 16'($urandom);
   endfunction
 
   // AXI master, driven in the first core cycle of each axi_clk cycle
@@ -859,7 +887,9 @@ module porphyry_tb;
           write_access = next;
         else
           read_access = next;
-        if (next.partner != null)
+        if (next.partner != null && next.partner.write)
+          write_access = next.partner;
+        else if (next.partner != null)
           read_access = next.partner;
       end else if (inject_kind != 0) begin
         read_access = new;
@@ -878,18 +908,32 @@ module porphyry_tb;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
     if (write_access != null) begin
-      s_axi_awvalid = !write_access.address_done;
-      s_axi_wvalid = !write_access.data_done;
-      s_axi_bready = 1'b1;
-      s_axi_awaddr = write_access.address;
-      s_axi_wdata = write_access.data;
-      s_axi_wstrb = write_access.strobe;
+      if (write_access.delay > 0) begin
+        write_access.delay--;
+      end else begin
+        s_axi_awvalid = !write_access.address_done;
+        s_axi_wvalid = !write_access.data_done;
+        s_axi_bready = 1'b1;
+        s_axi_awaddr = write_access.address;
+        s_axi_wdata = write_access.data;
+        s_axi_wstrb = write_access.strobe;
+      end
     end
     if (read_access != null) begin
       s_axi_arvalid = !read_access.address_done;
       s_axi_rready = 1'b1;
       s_axi_araddr = read_access.address;
     end
+
+    // Change the buses whose valid is low, as AXI allows
+    if (!s_axi_awvalid)
+      s_axi_awaddr = 12'($urandom);
+    if (!s_axi_wvalid) begin
+      s_axi_wdata = $urandom;
+      s_axi_wstrb = 4'($urandom);
+    end
+    if (!s_axi_arvalid)
+      s_axi_araddr = 12'($urandom);
 
     // note the first access after a reset
     if (reset_pending && !access_sampled && reset_release_cycle > reset_assert_cycle) begin
@@ -1215,14 +1259,25 @@ module porphyry_tb;
 
     // The write of a pair is served first, so its read may be answered in
     // the same cycle as the write response but never before it.
-    if (s_axi_rvalid && s_axi_rready && write_access != null && !(s_axi_bvalid && s_axi_bready))
-      fail($sformatf("read %h of line %0d answered before its write %h", read_access.address,
-                     read_access.line, write_access.address));
+    if (write_access != null) begin
+      if (s_axi_rvalid && s_axi_rready && !write_access.after_read && !(s_axi_bvalid && s_axi_bready))
+        fail($sformatf("read %h of line %0d answered before its write %h", read_access.address,
+                       read_access.line, write_access.address));
+
+      // A write offered behind a read that the slave has taken waits for it.
+      if (s_axi_bvalid && write_access.after_read && read_access != null)
+        fail($sformatf("write %h of line %0d answered before the read %h that it followed",
+                       write_access.address, write_access.line, read_access.address));
+    end
 
     // take the write side
     if (write_access != null) begin
       if (s_axi_bvalid && s_axi_bready) begin
         finish_access(write_access, s_axi_bresp, 32'h0);
+        if (write_access.after_read && !failed) begin
+          pairs_checked++;
+          $display("[%0d] line %0d read and write of %h answered", cycle, write_access.line, write_access.address);
+        end
         write_access = null;
       end else begin
         if (s_axi_awvalid && s_axi_awready)
