@@ -50,7 +50,7 @@ synth:
 
 # Floorplan, macros, pins, taps, power grid and scan swap
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/outline.mk flow/scripts/bands.tcl \
-                   flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+                   flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pdn_straps.tcl
 
 floorplan: synth
 	@flow/scripts/stage.sh floorplan $(STAMPS) $(FLOORPLAN_INPUTS) -- \
@@ -205,8 +205,13 @@ timing: gds
 signoff: gds views
 	@status=0; \
 	signoff run signoff/porphyry.toml -D build=$(BUILD) --out build/signoff-full -j 8 $(if $(RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory power-typical || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Power and drop at the typical corner, beside the slow corner's in the sign-off
+power-typical:
+	signoff run signoff/porphyry.toml -D build=$(BUILD) -D power_corner=TT --only power,ir --out build/signoff-power-tt -j 4
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(VIEWS_DIR)
@@ -217,7 +222,7 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS   ?= $(RESULTS)/scan_chains.txt
 CHECKS_DIR     = build/own-checks
 
-.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff
+.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff power-typical
 
 scan-shift:
 	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/scan_shift \
@@ -291,3 +296,4 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan-fails
 	signoff run signoff/porphyry.toml --early $(PLACE_DIR)/porphyry.odb --out build/signoff-early -j 8
+

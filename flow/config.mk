@@ -49,6 +49,7 @@ export MACRO_ROWS_HALO_Y   = 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_straps.tcl
 
 # Placement
 export PLACE_DENSITY        = 0.65

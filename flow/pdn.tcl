@@ -8,11 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M9 straps
 # The M9 pitch keeps a full strap of each net over every regfile, whose
-# supply pins are only 8.36 um wide on M4.
+# supply pins are only 8.36 um wide on M4. The straps are drawn 0.4 um wide
+# here, so that the stacks below them stay narrow, and flow/pdn_straps.tcl
+# widens them to 2.3 um after the grid is built.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.4 -spacing 0.4 -pitch 7.2 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 0.4 -spacing 3.1 -pitch 7.2 -offset 1.0
 
 # Via stacks
 # Vias from V6 up are spread with -cut_pitch to keep the spacing that the
@@ -20,11 +22,8 @@ add_pdn_stripe -grid core -layer M9 -width 0.4 -spacing 0.4 -pitch 7.2 -offset 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 
-# Macro supplies and M8 straps
-# M8 straps run over the macros only. Over the rows they would lie above the
-# rails and block every rail's stack to M9 along the whole row.
+# Macro supplies
+# The M8 rails over the macros' pins are added by flow/pdn_straps.tcl.
 define_pdn_grid -name macros -macro -cells {fakeram7_128x64 fakeregfile_128x64} \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M8 -width 0.4 -spacing 0.4 -pitch 4.8 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}

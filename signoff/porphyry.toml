@@ -1,17 +1,24 @@
 # Porphyry-CRE sign-off configuration
 
-include = "signoff/porphyry.limits.toml"
+include = ["signoff/porphyry.limits.toml", "signoff/porphyry_feed.toml"]
 design = "design.json"
 patience = 4
 
 [vars]
 # the flow's build folder (make's BUILD)
 build = "build/porphyry"
+# power and drop at the slow corner; make signoff adds a typical run
+power_corner = "SS"
 
 [files]
 synth = "$build/results/asap7/porphyry/base/1_2_yosys.v"
 odb = "$build/results/asap7/porphyry/base/6_final.odb"
 gds = "$build/results/asap7/porphyry/base/6_final.gds"
+
+# power and drop on the workload, fed at the chip's bumps
+# (signoff/porphyry_feed.toml, from scripts/feed_points.py)
+[power]
+corner = "$power_corner"
 
 # modes
 [[mode]]
