@@ -558,57 +558,60 @@ die              184.518 x 132.570 um  24,462 um2
 The die leaves 1.08 um around the core for the pins. The floorplan script in
 ``flow/`` sizes the band heights from the synthesized cell area and places
 macros and pins by query. Signal
-routing uses M1 to M7. The power grid is M1 and M2 rails, M8 and M9 straps and
+routing uses M1 to M7. The power grid is M1, M2 and M8 rails, M9 straps and
 via stacks at each crossing.
 
 Power grid
 ----------
 
-The grid is made of M1 and M2 rails on every row, vertical M9 straps over
-the whole core and horizontal M8 straps over the macros. A via stack joins the
-rails to M9 wherever a strap crosses a rail, so M3 to M7 carry only the
-landings of these stacks. The M9 straps are the block's supply pins. Each
-macro's M4 supply pins meet the M9 straps above them through stacks of their
-own. M8 is kept off the cell rows because a horizontal M8 strap lies over the
-rails of its rows and blocks their stacks to M9 along the whole row.
+The chip feeds the block from above. Its VDD and VSS bumps each stand on a
+50 um square array, the VSS array offset by 25 um in both directions from the
+VDD array, with 16 um pads that join the M9 straps under them. Relative to the
+die's lower left corner the first VDD bump is at (4.75, 3.75) um and the first
+VSS bump at (29.75, 28.75) um, which gives each net 12 bumps over the block.
+:doc:`integration` states this as a placement rule for the block.
 
-The strap pitch follows from the static drop limit of 2% of the 0.70 V typical
-supply, which is 14 mV on each net. The cell rows are assumed to draw
-4 W/mm\ :sup:`2`, about twice the block's mean once the macros are counted, so
-the current density is 5.7 A/mm\ :sup:`2`. Each VDD rail pair serves a strip of
-two half rows, 0.54 um tall, and carries *i* = 3.1 uA/um. The M1 and M2 rails
-in parallel give *r* = 27.9 ohm/um (70.4 and 46.2 ohm/um in the platform's
-RC). A via stack from M2 to M9 with single cuts in V2 and V3 is taken at
-*R*\ :sub:`stack` = 81 ohm. A rail fed at both ends by straps at pitch *P*
-then drops
-
-.. math::
-
-   \Delta V = i \left( \frac{r P^2}{8} + R_\mathrm{stack} P \right)
-
-and the 14 mV limit gives *P* = 26 um at most.
-
-The regfiles set a tighter pitch. Their M4 supply pins are 8.26 um long, and a
-strap of each net must lie fully over them wherever the macro stands, so the
-pitch plus the strap width must not exceed 8.26 um. The straps are therefore
-0.4 um wide at a pitch of 7.2 um, which leaves the rails at 2.4 mV (0.34%).
-A regfile at its full-load figure of 6.3 mW draws 9 mA through 44 stacks
-under one strap, about 0.35 ohm, and its M4 stripes add about 4 mV, so it sees
-about 7 mV (1.0%).
+The grid is made of M1 and M2 rails on every row, M8 rails above them, and
+vertical M9 straps over the whole core. A via stack joins the rails to M9
+wherever a strap crosses a rail of its own net. The M9 straps are the block's
+supply pins.
 
 ================ ========= ========= ==========================================
 Layer            Width     Pitch     Role
 ================ ========= ========= ==========================================
 M1, M2           0.018 um  0.54 um   rails on the row boundaries
-M8               0.4 um    4.8 um    horizontal straps over the macros only
-M9               0.4 um    7.2 um    vertical straps, supply pins, macro reach
+M8               0.2 um    0.54 um   rails over the M2 rails, over every row
+M8               0.3 um    0.768 um  rails over each macro's M4 supply pins
+M9               2.3 um    7.2 um    vertical straps, supply pins, macro reach
 ================ ========= ========= ==========================================
 
-The stacks above V5 are spread to a cut pitch of 0.114 um, because the vias
-that the grid generator places by default break the V6 and V8 spacing rules.
-Note that the drop figures rest on an assumed power density and on the
-typical-only macro views, so they are estimates until the power run replaces
-them.
+Fed at the bumps, the current must spread from 12 points a net, and the
+vertical path in M9 carries most of the drop. With the earlier grid of
+0.4 um straps and no M8 over the rows, the drop at SS was 8.7% on VDD. Making
+M9 ideal in the solver left 0.6%, so M9 was widened, and the M8 rails were
+added to spread the current across the rows between the straps.
+
+Widening the straps in the grid generator would widen every stack below them,
+and a 2.0 um stack closes more than half of the vertical M3 and M5 tracks
+under the straps. The straps are therefore built 0.4 um wide, so that each
+stack keeps the width of the old grid, and ``flow/pdn_straps.tcl`` then
+redraws each strap 2.3 um wide about its own centre line. The two nets' straps
+are 1.2 um apart, above the 1.0 um that M9 needs between wide wires. The M8
+rails lie over the rails of their own net, so the stacks pass through them
+and join them, and 0.07 um is left between the rails of the two nets. Over
+each macro an M8 rail lies over every M4 supply pin that has a stack.
+
+The regfiles set the strap pitch. Their M4 supply pins are 8.26 um long, and a
+narrow strap of each net must lie fully over them wherever the macro stands,
+so the pitch plus the narrow width must not exceed 8.26 um, which 7.2 um
+meets.
+
+Applied to the routed layout of run ``route-n8-r3`` in a scratch session, the
+grid drops 1.33% on VDD and 1.48% on VSS at SS (26.4 mW on the workload),
+against 2%. The stacks above V5 are spread to a cut pitch of 0.114 um, because
+the vias that the grid generator places by default break the V6 and V8 spacing
+rules. Note that the drop figures rest on the macros' typical-only views, so
+they are estimates.
 
 Verification
 ------------
