@@ -40,7 +40,7 @@ VIEW_SDC_FILES = $(SDC_FILES) constraints/shift_resets.sdc
 
 .PHONY: synth floorplan floorplan-stage place place-stage check-place check-floorplan check-floorplan-fails clean-flow \
         cts cts-stage check-clock-skew check-clock-skew-fails grt grt-stage route route-stage gds gds-stage \
-        views views-stage timing model cases bench mutants early picture ci
+        views views-stage timing model cases bench mutants early picture ci ci-function ci-layout ci-fails ci-early
 
 # Synthesis
 synth:
@@ -290,10 +290,22 @@ picture: $(PICTURE)
 	klayout -zz -rd boxes=$(PICTURE_DIR)/boxes.txt -rd png=$(PICTURE_DIR)/porphyry_$(PICTURE).png -r scripts/layout_picture.py
 
 # Continuous integration
+# The function checks run beside synthesis and placement, and the two checks
+# of the placed design run side by side. Sub-makes of the flow run with -j1,
+# since the stock flow's stage targets must not run in parallel.
 ci:
 	python3 model/cost_table.py --check
-	signoff run signoff/porphyry.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-floorplan-fails
-	signoff run signoff/porphyry.toml --early $(PLACE_DIR)/porphyry.odb --out build/signoff-early -j 8
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
+ci-function:
+	signoff run signoff/porphyry.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 place
+	$(MAKE) --no-print-directory -j 2 ci-fails ci-early
+
+ci-fails:
+	$(MAKE) --no-print-directory -j1 check-floorplan-fails
+
+ci-early:
+	signoff run signoff/porphyry.toml --early $(PLACE_DIR)/porphyry.odb --out build/signoff-early -j 6
