@@ -555,6 +555,18 @@ core             182.358 x 130.410 um  23,781 um2
 die              184.518 x 132.570 um  24,462 um2
 ================ ===================== ============
 
+Utilization is measured on the final layout (``6_final.odb``) of each run by
+``make targets``, as the footprint of every placed cell and macro over the
+core area, printed to 0.1%. Logic, flops, buffers and inverters, the clock
+trees and clock gates, the hold and repair buffers, the taps and the 20
+macros count. Fill and decap cells do not, because they only fill the rows
+that the design leaves free. The final layout is measured, not the one that
+fixed the outline, because die cost is judged on the block as it is handed
+over. The outline was sized for 56%, and tree and repair usually add area,
+so a final figure from 56% to 65% is a pass (65% is the band density used for
+the floorplan). The outline is frozen and no cell is added to reach the
+figure, so a final layout under 56% is listed as a miss with its cause.
+
 The die leaves 1.08 um around the core for the pins. The floorplan script in
 ``flow/`` sizes the band heights from the synthesized cell area and places
 macros and pins by query. Signal
