@@ -207,7 +207,25 @@ signoff: gds views
 	signoff run signoff/porphyry.toml -D build=$(BUILD) --out build/signoff-full -j 8 $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory power-typical || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
+
+# Ten worst setup and hold paths of each mode and corner, for the run record
+PATHS_DIR = $(BUILD)/worst-paths
+PATH_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(PATHS_DIR)/$(mode)_$(corner).log))
+
+worst-paths:
+	@mkdir -p $(PATHS_DIR)
+	@$(MAKE) --no-print-directory -j 3 $(PATH_REPORTS)
+	@grep -h -A11 "^worst_paths:" $(PATH_REPORTS)
+
+$(PATHS_DIR)/%.log: FORCE
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	PATHS_MODE=$$mode PATHS_CORNER=$$corner FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_splash -no_init -threads 2 scripts/worst_paths.tcl > $@ 2>&1 \
+	  || { tail -3 $@; echo "FAIL worst-paths: $*"; exit 1; }
+
+FORCE:
 
 # Power and drop at the typical corner, beside the slow corner's in the sign-off
 power-typical:
@@ -222,7 +240,7 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS   ?= $(RESULTS)/scan_chains.txt
 CHECKS_DIR     = build/own-checks
 
-.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff power-typical
+.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff power-typical worst-paths FORCE
 
 scan-shift:
 	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/scan_shift \
