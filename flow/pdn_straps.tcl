@@ -10,7 +10,7 @@ set m9 [$tech findLayer M9]
 
 # Find the supply vias that land on M8
 # Every M2 to M9 stack and every macro pin stack passes M8 on its own net.
-set m8_vias [dict create VDD {} VSS {}]
+set ::m8_vias [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -18,7 +18,7 @@ foreach net {VDD VSS} {
       set via [$box getBlockVia]
       if {$via eq "NULL" || $via eq ""} { set via [$box getTechVia] }
       if {[$via getTopLayer] eq $m8 || [$via getBottomLayer] eq $m8} {
-        dict lappend m8_vias $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend ::m8_vias $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
