@@ -434,14 +434,76 @@ Register and macro clock gates take ``scan_en`` as their test enable.
 Memories and power
 ------------------
 
-The Liberty views charge 1.345 pJ on each edge of each macro clock pin, so a
-port clocked every cycle draws 2.69 mW at 1 GHz. Each macro clock pin has its
-own clock gate (``clock_gate`` inside ``sram_regfile`` and ``sram_store``),
-enabled only in cycles that access the port. Read skip, write combining and
-the copy engine's pacing reduce the accesses. On an all-distinct-context stream
-a lane reads and writes every cycle, about 5.4 mW of clock-pin energy alone
-against the 3.0 mW budget, which the Liberty makes unreachable. The project reports each macro's power on
-the workload and on that stream against its budget.
+Each lane keeps its context set in a two-port regfile (``fakeregfile_128x64``)
+and each of the twelve level stores is a single-port SRAM (``fakeram7_128x64``).
+The budget is 3.0 mW for each regfile and 2.0 mW for each store at full load.
+Full load means every lane accepting one bin in every cycle, which is the most
+a lane accepts, with the copy engine moving one word every other cycle as
+designed. A regfile serves either its lane's bins or the copy engine, never
+both in one cycle, so streaming is the full load of a regfile and copying the
+full load of a store.
+
+Each macro clock pin has its own clock gate (``clock_gate`` inside
+``sram_regfile`` and ``sram_store``), enabled only in cycles that access the
+port. Read skip, write combining and the pacing of the copy engine reduce the
+accesses further.
+
+You measure the macro power with ``make macro-power``
+(``scripts/macro_power.py``). It simulates the RTL with the macro models and
+prices every edge on every macro pin at that pin's Liberty energy, over the
+window from the first accepted bin until the last result is taken. Both
+streams are written by ``model/gen_cases.py``.
+
+The workload stream (``tests/cases/workload.txt``, seed 101) sets a slice at
+QP 32 and walks the tree for seven node visits of two or three rounds each.
+Every round streams one candidate of 200 to 450 bins, back to back, into every
+lane and commits the cheapest, and restores and entry saves run between the
+rounds. A candidate draws its contexts from four groups of eight that every
+candidate shares and three groups of its own, in runs of 2 to 12 bins on one
+context, alternations of two contexts and short random picks. Each context has
+a fixed probability of a 1. The lanes average about 0.39 bins a cycle over the
+window.
+
+The all-distinct stream (``tests/cases/distinct.txt``, seed 1313) sets a slice
+at QP 32, restores ``entry[0]`` into every lane and then streams 4,000 bins
+back to back into each of the eight lanes at once. Each lane takes the 128
+words in a fresh random order every 128 bins, and an order whose first eight
+words meet the last eight words used is drawn again, so no word comes back
+within 8 bins of its last use. The generator fails if one does. The context
+half and the bin value are random. Every lane streams one bin a cycle, which
+is full load.
+
+================ ====== ======== ============
+Worst macro      Budget Workload All-distinct
+================ ====== ======== ============
+regfile (mW)     3.0    1.44     6.13
+store (mW)       2.0    0.48     0.13
+================ ====== ======== ============
+
+A store meets its budget at full load from the Liberty alone. The copy engine
+clocks it at most every other cycle, which is 1.35 mW on its clock pin, and
+with 0.13 mW of leakage that leaves 0.5 mW for its other pins.
+
+A regfile cannot meet its budget on the all-distinct stream. Each access
+clocks one port through a rising and a falling edge at 1.345 pJ each, so a
+bin that reads its context and writes its update costs 5.38 pJ on the two
+clock pins. At one bin a cycle that is 5.38 mW, and 5.51 mW with the leakage,
+before any address or data pin is charged (0.64 mW more on this stream). The
+budget allows about 0.48 bins a cycle on this stream. Every design that reads
+each bin's context from the regfile and writes its update back has this floor.
+
+An access can only be saved when the word is still held in flops from its last
+use. A lane holds copies of the words of its last few bins (stages 2 to 4, the
+combining word and the flush register), and at least eight other words are
+used between two uses of a word on this stream, so no read skip or combining
+window of eight words or fewer saves a single access. The words come back
+after 128 bins on average. A store of the most recently used words in flops
+would have to hold about 108 of the 128 words in each lane to take the half of
+the accesses that brings a regfile to 3.0 mW (``runs/macro-power.rst``). That
+is nearly the whole context set, 7,168 flops a lane and 57,344 in the block,
+which is more than the 52,646 instances of the routed design. The
+DFFHQNx1 cells alone would take about 2,090 um2 a lane, against 281 um2 for
+the regfile macro.
 
 Both macro views are typical-only and the kit ships no usable behavioural
 model, so ``rtl/models/`` holds the project's own, written from the LEF and
