@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M9 pitch keeps a full strap of each net over every regfile, whose
 # supply pins are only 8.36 um wide on M4. The straps are drawn 0.4 um wide
 # here, so that the stacks below them stay narrow, and flow/pdn_straps.tcl
-# widens them to 2.3 um after the grid is built.
+# widens them to 2.0 um after the grid is built.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -109,10 +109,11 @@ foreach inst [$block getInsts] {
 puts "pdn_straps: $macro_rails M8 rails over macro pins, $bare_pins pins without a stack"
 
 # Widen the M9 straps
-# Each strap becomes 2.3 um wide about its own centre line, where its stacks
+# Each strap becomes 2.0 um wide about its own centre line, where its stacks
 # stand, and the stacks keep the width of the narrow strap on M3 to M7. The
-# straps of the two nets are then 1.2 um apart, and 1.0 um is the rule.
-set strap_half [expr {$microns * 23 / 20}]
+# straps of the two nets are then 1.5 um apart. The deck allows M9 no wider
+# than 2.0 um.
+set strap_half [expr {$microns}]
 set straps 0
 foreach net {VDD VSS} {
   set dbnet [$block findNet $net]
@@ -132,7 +133,7 @@ foreach net {VDD VSS} {
     incr straps
   }
 }
-puts "pdn_straps: $straps M9 straps widened to 2.3 um"
+puts "pdn_straps: $straps M9 straps widened to 2.0 um"
 if {$straps == 0 || $row_rails == 0} {
   error "pdn_straps: the grid has no M9 strap or no M2 rail"
 }

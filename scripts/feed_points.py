@@ -11,7 +11,7 @@ CORE_TOP = 131.49
 
 # M9 straps, from flow/pdn.tcl and flow/pdn_straps.tcl
 STRAP_PITCH = 7.2
-STRAP_WIDTH = 2.3
+STRAP_WIDTH = 2.0
 STRAP_CENTERS = {"VSS": 1.0, "VDD": 1.0 + 0.2 + 3.1 + 0.2}
 STRAP_BOTTOM = 1.071
 STRAP_TOP = 131.53
