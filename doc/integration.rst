@@ -284,7 +284,7 @@ Power grid and feed points
 --------------------------
 
 The block has one supply, VDD at 0.70 V typical (0.63 V at SS), and ground
-VSS. Its supply pins are the vertical M9 straps, 2.3 um wide at a pitch of
+VSS. Its supply pins are the vertical M9 straps, 2.0 um wide at a pitch of
 7.2 um for each net, over the whole core. Below them are M8 rails over every
 row rail and over each macro's supply pins, and M1 and M2 rails on the rows.
 M8 and M9 carry no signal.

@@ -656,7 +656,7 @@ Layer            Width     Pitch     Role
 M1, M2           0.018 um  0.54 um   rails on the row boundaries
 M8               0.2 um    0.54 um   rails over the M2 rails, over every row
 M8               0.3 um    0.768 um  rails over each macro's M4 supply pins
-M9               2.3 um    7.2 um    vertical straps, supply pins, macro reach
+M9               2.0 um    7.2 um    vertical straps, supply pins, macro reach
 ================ ========= ========= ==========================================
 
 Fed at the bumps, the current must spread from 12 points a net, and the
@@ -669,8 +669,9 @@ Widening the straps in the grid generator would widen every stack below them,
 and a 2.0 um stack closes more than half of the vertical M3 and M5 tracks
 under the straps. The straps are therefore built 0.4 um wide, so that each
 stack keeps the width of the old grid, and ``flow/pdn_straps.tcl`` then
-redraws each strap 2.3 um wide about its own centre line. The two nets' straps
-are 1.2 um apart, above the 1.0 um that M9 needs between wide wires. The M8
+redraws each strap 2.0 um wide about its own centre line, the widest M9 that
+the flow's deck allows. The two nets' straps are 1.5 um apart, above the
+1.0 um that M9 needs between wide wires. The M8
 rails lie over the rails of their own net, so the stacks pass through them
 and join them, and 0.07 um is left between the rails of the two nets. Over
 each macro an M8 rail lies over every M4 supply pin that has a stack.
@@ -681,8 +682,8 @@ so the pitch plus the narrow width must not exceed 8.26 um, which 7.2 um
 meets.
 
 Applied to the routed layout of run ``route-n8-r3`` in a scratch session, the
-grid drops 1.33% on VDD and 1.48% on VSS at SS (26.4 mW on the workload),
-against 2%. The stacks above V5 are spread to a cut pitch of 0.114 um, because
+grid drops 1.39% on VDD and 1.58% on VSS at SS (26.4 mW on the workload),
+against 2% (run ``grid-r1``). The stacks above V5 are spread to a cut pitch of 0.114 um, because
 the vias that the grid generator places by default break the V6 and V8 spacing
 rules. Note that the drop figures rest on the macros' typical-only views, so
 they are estimates.

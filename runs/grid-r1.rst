@@ -29,12 +29,16 @@ plus M8 rails over the rows                     4.28%     4.30%
 0.4 um stacks, M9 redrawn 2.3 um to one side    6.34%     6.37%
 0.4 um stacks, M9 redrawn 2.3 um centred        1.40%     1.57%
 same, sign-off ``power`` and ``ir`` checks      1.33%     1.48%
+same at 2.0 um (M9.W.5), sign-off checks        1.39%     1.58%
 =============================================== ========= =========
 
-The last grid went into ``flow/pdn.tcl`` and ``flow/pdn_straps.tcl``
-(commit ``eed6d06``). Its stacks are as wide as before, so the routing layers
-keep their tracks. The last row is ``signoff run --only power,ir`` with the
-feed points of ``signoff/porphyry_feed.toml``:
+That grid went into ``flow/pdn.tcl`` and ``flow/pdn_straps.tcl`` (commit
+``eed6d06``). The flow's KLayout deck allows M9 no wider than 2.0 um
+(M9.W.5, a rule that stock blocks keep), so commit ``05fb7e9`` draws the
+straps 2.0 um wide, and the last row gives its drop. Its stacks are as wide as
+before, so the routing layers keep their tracks. The last two rows are
+``signoff run --only power,ir`` with the feed points of
+``signoff/porphyry_feed.toml``, at 2.3 um and then 2.0 um:
 
 ::
 
@@ -43,6 +47,8 @@ feed points of ``signoff/porphyry_feed.toml``:
         note: static, with ideal supplies: VDD at the 450 points of power.sources; VSS at the 495 points of power.sources
   Worstcase IR drop: 8.38e-03 V    Percentage drop  : 1.33 %
   Worstcase IR drop: 9.33e-03 V    Percentage drop  : 1.48 %
+  (2.0 um straps)                  Percentage drop  : 1.39 %
+  (2.0 um straps)                  Percentage drop  : 1.58 %
 
 Not checked here: DRC and the router's check on the new shapes, which the
 full sign-off of the next routed design covers, and the typical corner. A
