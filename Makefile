@@ -39,7 +39,7 @@ SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 VIEW_SDC_FILES = $(SDC_FILES) constraints/shift_resets.sdc
 
 .PHONY: synth floorplan floorplan-stage place place-stage check-place check-floorplan check-floorplan-fails clean-flow \
-        cts cts-stage check-clock-skew check-clock-skew-fails grt grt-stage route route-stage gds gds-stage \
+        cts cts-stage check-clock-skew check-clock-skew-fails grt grt-stage route route-stage closure closure-stage gds gds-stage \
         views views-stage timing model cases bench mutants early picture ci ci-function ci-layout ci-fails ci-early
 
 # Synthesis
@@ -169,13 +169,37 @@ route-stage:
 	cp $(REPORTS)/5_route_drc.rpt $(ROUTE_DIR)/ 2>/dev/null || true
 
 # Final database, reports and GDS
-gds: route
-	@flow/scripts/stage.sh gds $(STAMPS) $(STAMPS)/route.sha flow/pre_final_report.tcl -- \
+# Repair on the extracted routed design, then a routing round on the nets
+# whose pins changed or moved
+CLOSURE_DIR = $(BUILD)/closure
+LOGS        = $(BUILD)/logs/asap7/porphyry/base
+
+closure: route
+	@flow/scripts/stage.sh closure $(STAMPS) $(STAMPS)/route.sha flow/closure.tcl flow/eco_route.tcl -- \
+	  $(MAKE) --no-print-directory closure-stage
+
+closure-stage:
+	@mkdir -p $(CLOSURE_DIR)
+	cp $(ROUTE_DIR)/porphyry.odb $(RESULTS)/5_route.odb
+	cp $(ROUTE_DIR)/5_route.sdc $(RESULTS)/5_route.sdc
+	$(ORFS_BACKEND) CLOSURE_NETS=$(abspath $(CLOSURE_DIR))/nets.txt RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
+	  RUN_LOG_NAME_STEM=5_4_closure run > $(CLOSURE_DIR)/closure.out
+	@grep -E "^closure:|worst slack|^tns" $(LOGS)/5_4_closure.log
+	@if [ -s $(CLOSURE_DIR)/nets.txt ]; then \
+	  $(ORFS_BACKEND) ECO_ROUTE_ODB=$(abspath $(RESULTS))/5_4_closure.odb ECO_NETS=$(abspath $(CLOSURE_DIR))/nets.txt \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_closure_route run > $(CLOSURE_DIR)/route.out || exit 1; \
+	  grep -E "^eco_route:" $(LOGS)/5_5_closure_route.log; \
+	else echo "closure: nothing to repair, the routed database is kept"; fi
+	cp $(RESULTS)/5_route.odb $(CLOSURE_DIR)/porphyry.odb
+	cp $(RESULTS)/5_route.sdc $(CLOSURE_DIR)/5_route.sdc
+
+gds: closure
+	@flow/scripts/stage.sh gds $(STAMPS) $(STAMPS)/closure.sha flow/pre_final_report.tcl -- \
 	  $(MAKE) --no-print-directory gds-stage
 
 gds-stage:
-	cp $(ROUTE_DIR)/porphyry.odb $(RESULTS)/5_route.odb
-	cp $(ROUTE_DIR)/5_route.sdc $(RESULTS)/5_route.sdc
+	cp $(CLOSURE_DIR)/porphyry.odb $(RESULTS)/5_route.odb
+	cp $(CLOSURE_DIR)/5_route.sdc $(RESULTS)/5_route.sdc
 	$(ORFS_BACKEND) do-finish do-gds
 	$(MAKE) --no-print-directory check-clock-skew CLOCK_SKEW_ODB=$(RESULTS)/6_final.odb
 

@@ -1,0 +1,112 @@
+# Repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set start [clock seconds]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Read the constraints with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PORPHYRY_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires for every corner
+# One set of RC rules serves both corners, and each corner reads the SPEF
+# itself, or the fast corner keeps estimated parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_closure_in.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_closure_in.spef
+}
+
+puts "closure: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -violators
+
+# Record each net's pins and each cell's place and master
+# A swap to another threshold voltage keeps every pin where it was, so the
+# pins' boxes are compared, not the masters.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]/[$box xMin]/[$box yMin]/[$box xMax]/[$box yMax]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, then setup, then hold
+# The margins cover the gap between this extraction and sign-off's, and the
+# fillers come out so that new and resized cells find sites.
+remove_fillers
+repair_design -slew_margin 10 -verbose
+repair_timing -setup -setup_margin 15 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# List the nets whose pins changed or moved
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$location ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set nets_file [open $::env(CLOSURE_NETS) w]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    puts $nets_file $name
+    incr rerouted
+  }
+}
+close $nets_file
+
+set minutes [expr {([clock seconds] - $start) / 60.0}]
+puts [format "closure: %d cells added, %d resized, %d moved, %d nets to reroute, %.1f minutes" \
+  $added $resized $moved $rerouted $minutes]
+write_db $::env(RESULTS_DIR)/5_4_closure.odb
