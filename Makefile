@@ -24,7 +24,7 @@ DONT_USE_BACKEND = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* IN
                    MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* \
                    XNOR2xp*_ASAP7* XOR2xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS_FLAGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_FLAGS = --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
              WORK_HOME=$(CURDIR)/$(BUILD) \
              NUM_CORES=$(NUM_CORES)
 ORFS         = $(MAKE) $(ORFS_FLAGS) DONT_USE_CELLS='$(DONT_USE)' DESIGN_CONFIG=$(CURDIR)/flow/config.mk
@@ -175,15 +175,17 @@ CLOSURE_DIR = $(BUILD)/closure
 LOGS        = $(BUILD)/logs/asap7/porphyry/base
 
 closure: route
-	@flow/scripts/stage.sh closure $(STAMPS) $(STAMPS)/route.sha flow/closure.tcl flow/eco_route.tcl -- \
+	@flow/scripts/stage.sh closure $(STAMPS) $(STAMPS)/route.sha flow/extract.tcl flow/closure.tcl flow/eco_route.tcl -- \
 	  $(MAKE) --no-print-directory closure-stage
 
 closure-stage:
 	@mkdir -p $(CLOSURE_DIR)
 	cp $(ROUTE_DIR)/porphyry.odb $(RESULTS)/5_route.odb
 	cp $(ROUTE_DIR)/5_route.sdc $(RESULTS)/5_route.sdc
-	$(ORFS_BACKEND) CLOSURE_NETS=$(abspath $(CLOSURE_DIR))/nets.txt RUN_SCRIPT=$(CURDIR)/flow/closure.tcl \
-	  RUN_LOG_NAME_STEM=5_4_closure run > $(CLOSURE_DIR)/closure.out
+	$(ORFS_BACKEND) CLOSURE_SPEF=$(abspath $(CLOSURE_DIR))/route.spef RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_extract run > $(CLOSURE_DIR)/extract.out
+	$(ORFS_BACKEND) CLOSURE_SPEF=$(abspath $(CLOSURE_DIR))/route.spef CLOSURE_NETS=$(abspath $(CLOSURE_DIR))/nets.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=5_4_closure run > $(CLOSURE_DIR)/closure.out
 	@grep -E "^closure:|worst slack|^tns" $(LOGS)/5_4_closure.log
 	@if [ -s $(CLOSURE_DIR)/nets.txt ]; then \
 	  $(ORFS_BACKEND) ECO_ROUTE_ODB=$(abspath $(RESULTS))/5_4_closure.odb ECO_NETS=$(abspath $(CLOSURE_DIR))/nets.txt \
@@ -224,9 +226,14 @@ views-stage:
 timing: gds
 	signoff run signoff/porphyry.toml -D build=$(BUILD) --only timing --out build/signoff-timing -j 8
 
-# Full sign-off of the routed design, then the project's own checks, which
-# run even when the sign-off fails. RECORD=1 writes runs/signoff.csv anew.
-signoff: gds views
+# Full sign-off of the routed design and of the freeze ECO built on it, each
+# followed by the project's own checks, which run even when the sign-off
+# fails. RECORD=1 writes runs/signoff.csv anew.
+signoff: gds
+	@$(MAKE) --no-print-directory -k -j 2 signoff-base $(if $(wildcard eco/rtl.patch),eco-signoff)
+
+# The base's sign-off and own checks, beside the freeze ECO's build and sign-off
+signoff-base: views
 	@status=0; \
 	signoff run signoff/porphyry.toml -D build=$(BUILD) --out build/signoff-full -j 8 $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory power-typical || status=1; \
@@ -264,7 +271,7 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS   ?= $(RESULTS)/scan_chains.txt
 CHECKS_DIR     = build/own-checks
 
-.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff power-typical worst-paths FORCE
+.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff signoff-base power-typical worst-paths FORCE
 
 scan-shift:
 	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/scan_shift \
@@ -351,3 +358,5 @@ ci-fails:
 
 ci-early:
 	signoff run signoff/porphyry.toml --early $(PLACE_DIR)/porphyry.odb --out build/signoff-early -j 6
+
+include eco/eco.mk

@@ -3,8 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-dest=build/eco/src
-sources=(rtl tb model tests doc design.json)
+# ECO_SRC moves the copy, for a scratch build
+dest=${ECO_SRC:-build/eco/src}
+sources=(rtl tb model tests doc design.json constraints)
 
 for source in "${sources[@]}"; do
     if [ ! -e "$source" ]; then
@@ -15,10 +16,17 @@ done
 command -v patch >/dev/null || { echo "apply.sh: patch is not installed" >&2; exit 1; }
 
 # Copy the sources, without Python caches
+# ECO_FROM takes them from a commit instead of the working tree, so that
+# the patches can be applied while their files have local edits.
 rm -rf "$dest"
 mkdir -p "$dest"
-tar -cf - --exclude=__pycache__ --exclude='*.pyc' "${sources[@]}" | tar -xf - -C "$dest"
-echo "apply.sh: copied ${sources[*]} to $dest"
+if [ -n "${ECO_FROM:-}" ]; then
+    git archive "$ECO_FROM" "${sources[@]}" | tar -xf - -C "$dest"
+    echo "apply.sh: copied ${sources[*]} of $ECO_FROM to $dest"
+else
+    tar -cf - --exclude=__pycache__ --exclude='*.pyc' "${sources[@]}" | tar -xf - -C "$dest"
+    echo "apply.sh: copied ${sources[*]} to $dest"
+fi
 
 # Apply every patch in name order
 shopt -s nullglob

@@ -11,14 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::env(PORPHYRY_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires for every corner
+# Read the extracted wires for every corner
 # One set of RC rules serves both corners, and each corner reads the SPEF
 # itself, or the fast corner keeps estimated parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_closure_in.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_closure_in.spef
+  read_spef -corner $corner $::env(CLOSURE_SPEF)
 }
 
 puts "closure: before repair"
