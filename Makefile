@@ -191,7 +191,7 @@ closure-stage:
 	  $(ORFS_BACKEND) ECO_ROUTE_ODB=$(abspath $(RESULTS))/5_4_closure.odb ECO_NETS=$(abspath $(CLOSURE_DIR))/nets.txt \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_closure_route run > $(CLOSURE_DIR)/route.out || exit 1; \
 	  grep -E "^eco_route:" $(LOGS)/5_5_closure_route.log; \
-	else echo "closure: nothing to repair, the routed database is kept"; fi
+	else cp $(RESULTS)/5_4_closure.odb $(RESULTS)/5_route.odb; echo "closure: no net to reroute"; fi
 	cp $(RESULTS)/5_route.odb $(CLOSURE_DIR)/porphyry.odb
 	cp $(RESULTS)/5_route.sdc $(CLOSURE_DIR)/5_route.sdc
 

@@ -18,11 +18,14 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(CLOSURE_SPEF)
 }
 
-puts "closure: before repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -violators
+proc report_state {when} {
+  puts "closure: $when"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -violators
+}
+report_state "before repair"
 
 # Record each net's pins and each cell's place and master
 # A swap to another threshold voltage keeps every pin where it was, so the
@@ -46,30 +49,76 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, then setup, then hold
-# The margins cover the gap between this extraction and sign-off's, and the
-# fillers come out so that new and resized cells find sites.
-remove_fillers
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 15 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Start an incremental global route
+# The resizer reports each changed cell to the global router, which must be
+# running, or the first swap stops the session (signal 11).
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
-# Legalize new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Swap threshold voltages in place first
+# A cell of the same footprint keeps the routing as it is. The setup margin
+# covers the gap between this extraction and sign-off's.
+repair_timing -setup -setup_margin 15 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -verbose
+
+# Swap the driver of each net over the slew limit to its SLVT twin
+proc slew_violators {} {
+  set file $::env(RESULTS_DIR)/5_4_closure_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+set swapped 0
+foreach name [slew_violators] {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+      replace_cell [get_cells -of_objects $driver] $twin
+      puts "closure: $master [$inst getName] swapped to $twin for the slew at $name"
+      incr swapped
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+report_state "after the swaps"
+
+# Repair what the swaps leave with new and resized cells
+# Fillers come out so that the cells find sites, and the unchanged cells are
+# locked for the legalizer. Their nets then go through the routing round.
+set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
+set hold_left [expr {[sta::worst_slack_cmd min] < 0}]
+set slew_left [sta::max_slew_violation_count]
+if {$setup_left || $hold_left || $slew_left} {
+  remove_fillers
+  repair_design -slew_margin 10 -verbose
+  repair_timing -setup -setup_margin 15 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  report_state "after repair"
 }
-check_placement -verbose
 
 # List the nets whose pins changed or moved
 set added 0
