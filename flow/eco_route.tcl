@@ -43,25 +43,58 @@ dict for {net flag} $reroute {
 # The detailed router rips up and reroutes every net that has a guide, and
 # the base database keeps the guides of all its nets. Without this, the
 # round becomes a full detailed route from the guides.
+proc route_globally {} {
+  global block reroute
+  global_route -congestion_iterations 30 -verbose
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![dict exists $reroute $net] && [llength [$net getGuides]]} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "eco_route: guides cleared on $cleared nets, [dict size $reroute] nets to route"
+}
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
-set cleared 0
-foreach net [$block getNets] {
-  if {![dict exists $reroute $net] && [llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
-  }
-}
-set guided 0
-dict for {net flag} $reroute {
-  if {[llength [$net getGuides]]} {
-    incr guided
-  }
-}
-puts "eco_route: guides cleared on $cleared nets, $guided of the rerouted nets have guides"
+route_globally
 
 # Route the rerouted nets among the kept wires
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+# A cell placed beside an untouched one can take its pin's last access point,
+# and the router then stops with DRT-1231. The net of each such pin loses its
+# wire and joins the round, which is then run again.
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt == 3} {
+    error $message
+  }
+  after 2000
+  set channel [open $log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set added 0
+  foreach {line pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {![dict exists $reroute $net]} {
+      catch {odb::dbWire_destroy [$net getWire]}
+      dict set reroute $net 1
+      incr added
+      puts "eco_route: [$net getName] joins the round for its pin $pin"
+    }
+  }
+  if {$added == 0} {
+    error "eco_route: DRT-1231 without a new pin to free ($message)"
+  }
+  route_globally
+}
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
