@@ -76,9 +76,12 @@ for {set attempt 1} {1} {incr attempt} {
   close $channel
   set added 0
   foreach {line pin} $pins {
-    set pin [string map {\\ {}} $pin]
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
       error "eco_route: no instance for $pin"
     }
