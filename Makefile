@@ -185,6 +185,7 @@ closure-stage:
 	$(ORFS_BACKEND) CLOSURE_SPEF=$(abspath $(CLOSURE_DIR))/route.spef RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_extract run > $(CLOSURE_DIR)/extract.out
 	$(ORFS_BACKEND) CLOSURE_SPEF=$(abspath $(CLOSURE_DIR))/route.spef CLOSURE_NETS=$(abspath $(CLOSURE_DIR))/nets.txt \
+	  ROUTE_DRC=$(abspath $(ROUTE_DIR))/5_route_drc.rpt \
 	  RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=5_4_closure run > $(CLOSURE_DIR)/closure.out
 	@grep -E "^closure:|worst slack|^tns" $(LOGS)/5_4_closure.log
 	@if [ -s $(CLOSURE_DIR)/nets.txt ]; then \

@@ -140,6 +140,22 @@ foreach inst [$block getInsts] {
 }
 set nets_file [open $::env(CLOSURE_NETS) w]
 set rerouted 0
+
+# Route again every net that the detailed router left with a marker
+set markers 0
+if {[file readable $::env(ROUTE_DRC)]} {
+  set channel [open $::env(ROUTE_DRC)]
+  foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set before [$net getName] {}
+      incr markers
+    }
+  }
+  close $channel
+}
+puts "closure: $markers nets with a routing marker"
+
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
