@@ -128,7 +128,7 @@ ECO_SIGNOFF_JOBS ?= 8
 # rather than running it. Failures are collected in signoff_failed.txt.
 ECO_FAILED = $(abspath $(ECO_BUILD))/signoff_failed.txt
 
-eco-signoff: eco-gds eco-views
+eco-signoff: eco-gds
 	@rm -f $(ECO_FAILED)
 	cd $(ECO_SRC) && signoff run $(CURDIR)/signoff/porphyry_eco.toml -D main=$(CURDIR) -D build=$(abspath $(BUILD)) \
 	  -D eco_build=$(abspath $(ECO_BUILD)) --out $(abspath $(ECO_SIGNOFF_DIR)) -j $(ECO_SIGNOFF_JOBS) \
