@@ -156,12 +156,15 @@ if {[file readable $::env(ROUTE_DRC)]} {
 }
 puts "closure: $markers nets with a routing marker"
 
+# The incremental global router takes the wires off every net of a swapped
+# cell, so a net with pins and no wire is routed again too.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+  set unwired [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+  if {$unwired || ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
     puts $nets_file $name
     incr rerouted
   }
