@@ -259,6 +259,12 @@ $(PATHS_DIR)/%.log: FORCE
 
 FORCE:
 
+# Release bars on both revisions, where nothing may be open
+release:
+	signoff run signoff/porphyry.toml -D build=$(BUILD) --release --out build/signoff-release -j 8
+	cd $(ECO_SRC) && signoff run $(CURDIR)/signoff/porphyry_eco.toml -D main=$(CURDIR) -D build=$(abspath $(BUILD)) \
+	  -D eco_build=$(abspath $(ECO_BUILD)) --release --out $(abspath build/signoff-eco-release) -j 8
+
 # Power and drop at the typical corner, beside the slow corner's in the sign-off
 power-typical:
 	signoff run signoff/porphyry.toml -D build=$(BUILD) -D power_corner=TT --only power,ir --out build/signoff-power-tt -j 4
@@ -272,7 +278,7 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS   ?= $(RESULTS)/scan_chains.txt
 CHECKS_DIR     = build/own-checks
 
-.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff signoff-base power-typical worst-paths FORCE
+.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff signoff-base release power-typical worst-paths FORCE
 
 scan-shift:
 	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/scan_shift \
