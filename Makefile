@@ -175,7 +175,7 @@ CLOSURE_DIR = $(BUILD)/closure
 LOGS        = $(BUILD)/logs/asap7/porphyry/base
 
 closure: route
-	@flow/scripts/stage.sh closure $(STAMPS) $(STAMPS)/route.sha flow/extract.tcl flow/closure.tcl flow/eco_route.tcl -- \
+	@flow/scripts/stage.sh closure $(STAMPS) $(STAMPS)/route.sha flow/extract.tcl flow/closure.tcl flow/apply_swaps.tcl flow/eco_route.tcl -- \
 	  $(MAKE) --no-print-directory closure-stage
 
 closure-stage:
@@ -185,14 +185,17 @@ closure-stage:
 	$(ORFS_BACKEND) CLOSURE_SPEF=$(abspath $(CLOSURE_DIR))/route.spef RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_extract run > $(CLOSURE_DIR)/extract.out
 	$(ORFS_BACKEND) CLOSURE_SPEF=$(abspath $(CLOSURE_DIR))/route.spef CLOSURE_NETS=$(abspath $(CLOSURE_DIR))/nets.txt \
-	  ROUTE_DRC=$(abspath $(ROUTE_DIR))/5_route_drc.rpt \
+	  CLOSURE_SWAPS=$(abspath $(CLOSURE_DIR))/swaps.txt ROUTE_DRC=$(abspath $(ROUTE_DIR))/5_route_drc.rpt \
 	  RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=5_4_closure run > $(CLOSURE_DIR)/closure.out
 	@grep -E "^closure:|worst slack|^tns" $(LOGS)/5_4_closure.log
 	@if [ -s $(CLOSURE_DIR)/nets.txt ]; then \
 	  $(ORFS_BACKEND) ECO_ROUTE_ODB=$(abspath $(RESULTS))/5_4_closure.odb ECO_NETS=$(abspath $(CLOSURE_DIR))/nets.txt \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_closure_route run > $(CLOSURE_DIR)/route.out || exit 1; \
 	  grep -E "^eco_route:" $(LOGS)/5_5_closure_route.log; \
-	else cp $(RESULTS)/5_4_closure.odb $(RESULTS)/5_route.odb; echo "closure: no net to reroute"; fi
+	else \
+	  $(ORFS_BACKEND) CLOSURE_SWAPS=$(abspath $(CLOSURE_DIR))/swaps.txt RUN_SCRIPT=$(CURDIR)/flow/apply_swaps.tcl \
+	    RUN_LOG_NAME_STEM=5_5_apply_swaps run > $(CLOSURE_DIR)/swaps.out || exit 1; \
+	  grep -E "^apply_swaps:" $(LOGS)/5_5_apply_swaps.log; fi
 	cp $(RESULTS)/5_route.odb $(CLOSURE_DIR)/porphyry.odb
 	cp $(RESULTS)/5_route.sdc $(CLOSURE_DIR)/5_route.sdc
 

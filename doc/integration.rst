@@ -55,10 +55,9 @@ The scan chain order is not copied with the views. The flow writes it to
 ``make place`` copies it to ``build/porphyry/place/``.
 
 For the ECO revision, ``make eco-gds`` builds the final database in
-``build/porphyry-eco/`` from the base's routed database. The same views are
-then written to ``build/porphyry-eco/views/`` by
-``make views-stage BUILD=build/porphyry-eco``, and the ECO's chain order is
-in ``build/porphyry-eco/results/asap7/porphyry/base/scan_chains.txt``.
+``build/porphyry-eco/`` from the base's routed database, and ``make eco-views``
+writes the same views to ``build/porphyry-eco/views/``. The ECO's chain order
+is in ``build/porphyry-eco/results/asap7/porphyry/base/scan_chains.txt``.
 
 Note the following before you use the views:
 

@@ -156,20 +156,33 @@ if {[file readable $::env(ROUTE_DRC)]} {
 }
 puts "closure: $markers nets with a routing marker"
 
-# The incremental global router takes the wires off every net of a swapped
-# cell, so a net with pins and no wire is routed again too.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  set unwired [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
-  if {$unwired || ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
     puts $nets_file $name
     incr rerouted
   }
 }
 close $nets_file
+
+# List the swaps of cells that kept their place
+# The incremental global router takes the wires off every net of a swapped
+# cell. Where no net needs routing, the swaps are made again on the routed
+# database, in a session without the router, and its wires stay.
+set swaps_file [open $::env(CLOSURE_SWAPS) w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master location
+    if {$master ne [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      puts $swaps_file "$name [[$inst getMaster] getName]"
+    }
+  }
+}
+close $swaps_file
 
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 puts [format "closure: %d cells added, %d resized, %d moved, %d nets to reroute, %.1f minutes" \
