@@ -78,6 +78,7 @@ eco-route-stage:
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE_BACKEND)' DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
 	  ECO_ROUTE_ODB=$(abspath $(ECO_NETLIST_DIR))/porphyry.odb ECO_NETS=$(abspath $(ECO_NETLIST_DIR))/nets.txt \
+	  ECO_NEW_CELLS='eco_* *_frozen* *freeze_group* *freeze_enable*' \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route run > $(ECO_ROUTE_DIR)/eco_route.out
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_ROUTE_DIR)/porphyry.odb
 	@grep -E "^eco_route:" $(ECO_LOGS)/5_eco_route.log

@@ -43,17 +43,80 @@ dict for {net flag} $reroute {
 # The detailed router rips up and reroutes every net that has a guide, and
 # the base database keeps the guides of all its nets. Without this, the
 # round becomes a full detailed route from the guides.
+# Nets whose guides cross a cell of a rerouted net keep their guides too, so
+# that the router may move them out of the way of the new pins. Without them,
+# new pins under an untouched M2 wire end in shorts that no iteration mends.
 proc route_globally {} {
   global block reroute
   global_route -congestion_iterations 30 -verbose
+
+  # Mark the 5 um bins around the new cells, or around every cell of the
+  # rerouted nets where the new cells are not named
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set cells {}
+  if {[info exists ::env(ECO_NEW_CELLS)]} {
+    foreach inst [$block getInsts] {
+      foreach pattern $::env(ECO_NEW_CELLS) {
+        if {[string match $pattern [$inst getName]]} {
+          lappend cells $inst
+          break
+        }
+      }
+    }
+  } else {
+    dict for {net flag} $reroute {
+      foreach iterm [$net getITerms] {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  set marked [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+      for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+        dict set marked $x,$y 1
+      }
+    }
+  }
+
+  # Keep the guides of the nets that pass through a marked bin
   set cleared 0
+  set kept 0
   foreach net [$block getNets] {
-    if {![dict exists $reroute $net] && [llength [$net getGuides]]} {
+    if {[dict exists $reroute $net] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      continue
+    }
+    set near 0
+    if {[$net getSigType] ne "CLOCK"} {
+      foreach guide $guides {
+        set box [$guide getBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$near} {incr x} {
+          for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            if {[dict exists $marked $x,$y]} {
+              set near 1
+              break
+            }
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+    }
+    if {$near} {
+      incr kept
+    } else {
       $net clearGuides
       incr cleared
     }
   }
-  puts "eco_route: guides cleared on $cleared nets, [dict size $reroute] nets to route"
+  puts "eco_route: guides cleared on $cleared nets, kept on $kept nets beside the changes, [dict size $reroute] nets to route"
 }
 source $::env(FASTROUTE_TCL)
 route_globally

@@ -16,3 +16,4 @@ grt-n8-r4,1d483da,global route,8,52727,0.3,0,20.0,0,not run,23781,55.8,grt-n8-r4
 grid-r1,eed6d06,power grid study on route-n8-r3,8,52646,not read,not read,not read,not run,not run,23781,55.8,grid-r1.rst
 route-n8-r4,1d483da,detailed route and GDS,8,52727,-9.7,-141.3,13.3,0,0,23781,55.8,route-n8-r4.rst
 closure-r3,ceb6b1e,closure on route-n8-r4,8,52727,15.7,0,13.3,not run,not run,23781,55.8,route-n8-r4.rst
+eco-r1,d9433da,freeze ECO on route-n8-r5 (stopped in routing),8,not read,not read,not read,not read,not run,128,23781,not read,eco-r1.rst
