@@ -17,3 +17,5 @@ grid-r1,eed6d06,power grid study on route-n8-r3,8,52646,not read,not read,not re
 route-n8-r4,1d483da,detailed route and GDS,8,52727,-9.7,-141.3,13.3,0,0,23781,55.8,route-n8-r4.rst
 closure-r3,ceb6b1e,closure on route-n8-r4,8,52727,15.7,0,13.3,not run,not run,23781,55.8,route-n8-r4.rst
 eco-r1,d9433da,freeze ECO on route-n8-r5 (stopped in routing),8,not read,not read,not read,not read,not run,128,23781,not read,eco-r1.rst
+route-n8-r5,05fb7e9,detailed route and GDS (clean checkout),8,not read,-9.9,not read,14.8,0,0,23781,55.8,signoff-r4.rst
+signoff-r4,7197142,full sign-off (SIGNOFF PASS),8,not read,28.2,0,11.5,0,0,23781,55.8,signoff-r4.rst
