@@ -1,0 +1,54 @@
+Porphyry-CRE release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the block ``porphyry`` in two revisions, built by
+``make signoff`` from one checkout of this repository: the base, and the
+freeze ECO made on the base's routed database.
+
+State of this release: **not released**. ``signoff run --release`` has not
+been run on either revision. The base is signed off (``SIGNOFF PASS``), and
+the freeze ECO is not.
+
+Revisions
+~~~~~~~~~
+
+============ ================================ =================================================
+Revision     Content                          Sign-off
+============ ================================ =================================================
+base         the block as specified           ``SIGNOFF PASS`` in run ``signoff-r4``: built
+                                              from a clean checkout of commit ``05fb7e9``,
+                                              closure and sign-off of commit ``7197142``
+freeze ECO   the base with the ``FREEZE``     not signed off: the change is proved equal to
+             register at 0x020 and the lane   its RTL on the edited database (``eco-dev-r2``),
+             gating (``eco/rtl.patch``)       and its routing round has not ended on a routed
+                                              base (``eco-r1``)
+============ ================================ =================================================
+
+The hand-off views of each revision (GDS, LEF, Liberty and SPEF for SS, TT
+and FF, netlist, SDC by mode) are built by ``make views`` and
+``make eco-views``, and ``doc/integration.rst`` describes them.
+
+Open items
+~~~~~~~~~~
+
+Each item is listed in ``signoff/pending`` or in the run record named.
+
+1. Utilization: 55.8% of the core in the final layout, 0.2 points under the
+   56% for which the frozen outline was computed (``signoff/pending``).
+2. Macro power on the all-distinct context stream: 6.12 mW a regfile at best
+   against 3.0 mW, an estimate on the typical-only macro views
+   (``signoff/pending``, ``runs/macro-power.rst``).
+3. The freeze ECO has no routed database, GDS, views or sign-off
+   (``runs/eco-r1.rst``).
+4. The release bars (``signoff run --release``) have not been run on either
+   revision.
+5. The own checks, the typical-corner power and the ten worst paths of each
+   mode and corner were not run on the ``signoff-r4`` database
+   (``runs/signoff-r4.rst``).
+6. Every figure of timing at SS and FF, power and IR drop that involves the
+   macros rests on their single typical Liberty view and is an estimate.
+7. The verification's known weaknesses, among them three surviving mutants,
+   are listed in ``doc/verification.rst``.

@@ -8,75 +8,101 @@ candidate's rate in fractional bits. A version manager keeps the entry and
 best-candidate context sets of six tree levels in twelve single-port macros
 and copies only the words that changed. The block is one flat level,
 `porphyry`, built from SystemVerilog to GDS on ASAP7 at 1.0 GHz with
-OpenROAD-flow-scripts.
+OpenROAD-flow-scripts. It has two revisions: the base, and the freeze ECO,
+a functional change made on the base's routed database (`eco/`).
 
-![Routed design](runs/route-n8-r3.png)
+![Routed design](runs/route-n8-r5.png)
 
-The picture shows the routed design of run `route-n8-r3`: the lane band with
-eight regfiles along the south edge, the spine, and the store band of six
-columns, each an entry store under a best store, with fill cells in light
-blue, flops dark blue and clock cells orange.
+The picture shows the routed base of run `route-n8-r5`: the store band of six
+columns along the north edge, each an entry store under a best store, the
+spine, and the lane band with eight regfiles along the south edge, with fill
+cells in light blue, flops dark blue and clock cells orange.
 
-## Targets and results
+## Status
+
+| Revision | Sign-off | Run | Commit of the figures |
+|---|---|---|---|
+| Base | **SIGNOFF PASS**, 27 checks passed | `signoff-r4` | built from a clean checkout of `05fb7e9`, closure and sign-off of `7197142` |
+| Freeze ECO | **not signed off**: its routing round has not ended on a routed base | `eco-r1`, `eco-dev-r2` | `d9433da` |
+
+Release 1.0 (`signoff run --release`) has not been run on either revision;
+`doc/release_notes.rst` lists what is open.
+
+## Targets and results of the base
 
 Timing, power, drop and the routing, DRC and LVS results are sign-off's, from
-run `signoff-r3` on the database of `route-n8-r3`, whose flow inputs are
-those of commit `5819f52`; the sign-off configuration, constraints and own
-checks are those of commit `1d483da`. Timing is at SS (0.63 V, 100 C) with 5%
-OCV, 30 ps setup and 8 ps hold uncertainty, with parasitics extracted from
-the routed layout. Figures that rest on the macros' typical-only views are
-estimates. The run table is `runs/runs.csv`, and each run has a record beside
-it.
+run `signoff-r4`. Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup
+and 8 ps hold uncertainty, with parasitics extracted from the routed layout.
+Power and drop are at SS on the workload, fed at the bump points of
+`signoff/porphyry_feed.toml`. Figures that rest on the macros' typical-only
+views are estimates. The run table is `runs/runs.csv`, and each run has a
+record beside it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bin throughput | 1 bin per lane per cycle | 1.000 on every lane (`bench_lane_bins_per_cycle`) | `signoff-r3` |
-| core_clk setup | 1.0 GHz at SS | WNS +30.2 ps (SS), +182.9 ps (TT), +246.0 ps (FF) | `signoff-r3` |
-| Hold, functional mode | clean at every corner | +11.5 ps at FF, +41.5 ps at SS | `signoff-r3` |
-| Hold, shift mode | clean at every corner | +5.6 ps at FF | `signoff-r3` |
-| Slew | at most 0.32 ns | 18 pins over at SS, worst 352.7 ps: missed, the flow now repairs with a 15% margin | `signoff-r3` |
-| Port buffers | every port | 7 `scan_out` ports unbuffered: missed, the stitching now adds their buffers | `signoff-r3` |
-| Routing | clean | clean | `signoff-r3` |
-| DRC, LVS, equivalence | clean | clean | `signoff-r3` |
-| Port-register skew | 50 ps core_clk, 100 ps axi_clk | 17.7 ps and 8.1 ps at SS | `signoff-r3` |
-| core_clk to axi_clk skew | within 30 ps at SS | +14.8 ps | `signoff-r3` (`check-clock-skew`) |
-| Static IR drop | 2% per rail | VDD 0.75%, VSS 0.69% (workload power, estimate) | `signoff-r3` |
-| Power | | 28.78 mW on the workload at TT (estimate) | `signoff-r3` |
-| Outline | 1.4:1, 56% utilization, fixed at RTL freeze | frozen: core 182.358 x 130.410 um, die 184.518 x 132.570 um (24,462 um2) | `freeze` |
-| Utilization of the layout | 56% | 55.8%: below, see `signoff/pending` | `signoff-r3` (`make targets`) |
-| Instances | about 50,000 | 52,646 | `signoff-r3` (`make targets`) |
+| Bin throughput | 1 bin per lane per cycle | 1.000 on every lane (`bench_lane_bins_per_cycle`) | `signoff-r4` |
+| core_clk setup | 1.0 GHz at SS | WNS +28.2 ps (SS), +170.4 ps (TT), +234.1 ps (FF) | `signoff-r4` |
+| Hold, functional mode | clean at every corner | +39.2 ps (SS), +26.3 ps (TT), +14.8 ps (FF) | `signoff-r4` |
+| Hold, shift mode | clean at every corner | +39.8 ps (SS), +22.6 ps (TT), +11.5 ps (FF) | `signoff-r4` |
+| Slew, capacitance, fanout | Liberty and SDC limits | clean | `signoff-r4` |
+| Port buffers | every port | clean | `signoff-r4` |
+| Routing | clean | 0 router markers | `signoff-r4` |
+| DRC, LVS, equivalence | clean | clean (DRC beyond the kit's stock markers: 0) | `signoff-r4` |
+| Port-register skew | 50 ps core_clk, 100 ps axi_clk | 17.6 ps core_clk at SS | `signoff-r4` |
+| Clock skew | | 37.4 ps | `signoff-r4` |
+| core_clk to axi_clk skew | within 30 ps at SS | +6.5 ps | `signoff-r4` (`check-clock-skew`) |
+| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.57% at SS, bumps at 50 um (estimate) | `signoff-r4` |
+| Power | | 26.46 mW on the workload at SS, 11.25 mW of it in macros, 3.41 mW leakage (estimate) | `signoff-r4` |
+| Outline | 1.4:1, 56% utilization, fixed at RTL freeze | frozen: core 182.358 x 130.410 um, die 184.518 x 132.570 um (24,461.6 um2) | `freeze` |
+| Utilization of the layout | 56% to 65% | 55.8%: below, see `signoff/pending` | `signoff-r4` |
+| Cells | about 50,000 instances | 47,557 placed cells without fill; 43,409 after synthesis | `signoff-r4` |
 | Macros | 16 to 20 | 20 (8 lanes) | `lane-count` |
-| SLVT share | at most 32% | 12.8% | `signoff-r3` (`make targets`) |
+| SLVT share | at most 32% | 12.8% | `signoff-r3` (`make targets`), not read on `signoff-r4` |
 | Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | `signoff-r3` (`make macro-power`) |
-| Macro power, all-distinct stream | same | 6.13 mW a regfile (estimate): missed | `signoff-r3` (`make macro-power`) |
-| Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | `route-n8-r3` |
-| Bench coverage | 90% of lines and branches | pass | `signoff-r3` |
-| Bench mutants | 85% of 30, 70% of 20 in control | pass | `signoff-r3` |
+| Macro power, all-distinct stream | same | 6.12 mW a regfile at best (estimate): missed | `macro-power` |
+| Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | `route-n8-r5` |
+| Wire | | 353,065 um, 551,335 vias | `signoff-r4` |
+| Bench coverage | 90% of lines and branches | pass | `signoff-r4` |
+| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | `signoff-r4` |
+
+## Targets of the freeze ECO
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Cells added | at most 150 | 141 (21 flops) | `eco-dev-r2` |
+| Cells moved | at most 400 | 0 | `eco-dev-r2` |
+| Equivalence with the patched RTL, gate-level simulation, patched bench, frozen base | pass | pass, on the edited database before routing | `eco-dev-r2` |
+| Routing of the changed nets | clean | not ended: the round stalled at 128 markers on a base of the same flow | `eco-r1` |
+| Timing, power, DRC, LVS of the routed ECO | as the base | not run | |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its
 vectors, the two Murphi models, the RTL of every unit at 8 lanes, the
 self-checking testbench (12 runs), the constraints of both modes, and the
-flow from synthesis to GDS and hand-off views on the designed floorplan,
-with scan chains stitched and the crossing skew matched. The RTL is frozen,
-and the outline is fixed. Two full sign-off runs have been made on routed
-designs. In the later one (`signoff-r3`), 25 checks pass, among them setup
-and hold in both modes at every corner, routing, DRC, LVS, equivalence,
-gate-level simulation and IR drop.
+flow from synthesis to GDS and hand-off views on the designed floorplan, with
+scan chains stitched, the crossing skew matched, a closure stage on the
+routed database and a power grid fed at bumps. The base passes sign-off
+(`signoff-r4`) from a clean checkout: setup and hold in both modes at every
+corner, slew, routing, DRC, LVS, equivalence, gate-level simulation and IR
+drop.
 
-Open: the design is not signed off. `signoff-r3` still fails on 18 slew pins
-and seven unbuffered `scan_out` ports. The flow now adds those port buffers
-at stitching and repairs slew with a 15% margin after global route, which a
-placement has confirmed for the buffers; no routed design has them yet. A
-repair stage on the routed database was tried and stopped, because the
-detailed router routed every net again (`closure-r2`). The all-distinct
-context stream misses the macro power budget, which the Liberty's 1.345 pJ
-per clock edge makes unreachable, and the final utilization is 0.2 points
-under 56%. Every miss is listed in `signoff/pending`. The freeze ECO's RTL
-change and tests are in `eco/` and pass on the patched RTL, and the change on
-the routed database is not built. Known weaknesses of the verification are
-listed in `doc/verification.rst`.
+Open:
+
+- Utilization is 55.8% of the core, 0.2 points under the 56% that the
+  frozen outline was computed for (`signoff/pending`).
+- The all-distinct context stream misses the macro power budget: 6.12 mW a
+  regfile at best against 3.0 mW, which the Liberty's 1.345 pJ per clock
+  edge makes unreachable (`signoff/pending`, `runs/macro-power.rst`).
+- The own checks (scan shift, four-state simulation, targets, macro power),
+  the typical-corner power and the ten worst paths were not run on the
+  `signoff-r4` database, which was lost with its machine.
+- The freeze ECO is proved equal to its RTL and passes its tests on the
+  edited database, but its routing round has not ended on a routed base, so
+  it has no GDS, views or sign-off.
+- Release 1.0 has not been run.
+
+Known weaknesses of the verification are listed in `doc/verification.rst`.
 
 ## Using the repository
 
@@ -88,12 +114,21 @@ listed in `doc/verification.rst`.
 | `make cases` | regenerates the vectors in `tests/cases/` and the cost table ROM |
 | `make place` | synthesis, floorplan and global placement into `build/porphyry/` |
 | `make cts`, `make grt`, `make route`, `make gds`, `make views` | the later stages, each from the saved database of the one before |
-| `make signoff` | rebuilds to GDS and views, then runs `signoff` on every check and the own checks; with `RECORD=1` it also writes `runs/signoff.csv` anew |
+| `make signoff` | rebuilds the base to GDS and views and runs `signoff` on every check, the typical-corner power, the own checks and the worst paths; beside it, builds the freeze ECO on the base's routed database and signs it off; with `RECORD=1` both runs are recorded and `runs/signoff.csv` is written anew |
+| `make closure` | the repair stage on the routed database (threshold-voltage swaps, and buffering with a routing round only where swaps do not suffice) |
+| `make eco-gds`, `make eco-views`, `make eco-signoff` | the freeze ECO: patched RTL, resynthesis, netlist change on the routed base, routing round, GDS, views and its own sign-off (`signoff/porphyry_eco.toml`) |
+| `make power-typical`, `make worst-paths` | power and drop at TT beside sign-off's SS; the ten worst setup and hold paths of each mode and corner |
+| `make release` | `signoff run --release` on both revisions |
 | `make own-checks` | the project's own checks: scan shift, four-state simulation, targets, macro power, crossing skew |
 | `make picture` | the layout picture of the placed design |
 
 CI runs `.ci/run`, which installs the Debian packages that it needs and runs
-`make ci`.
+`make ci`. `make ci` runs the function checks (lock, design, bench, coverage,
+mutants on 6 threads) beside synthesis, floorplan and global placement, and
+then the floorplan check on a damaged configuration beside `signoff run
+--early` on the placed design. From a clean checkout it took 36 minutes on a
+machine loaded with other runs; about 25 are expected on an idle one. No
+check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
 with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5,
