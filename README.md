@@ -126,8 +126,8 @@ CI runs `.ci/run`, which installs the Debian packages that it needs and runs
 `make ci`. `make ci` runs the function checks (lock, design, bench, coverage,
 mutants on 6 threads) beside synthesis, floorplan and global placement, and
 then the floorplan check on a damaged configuration beside `signoff run
---early` on the placed design. From a clean checkout it took 36 minutes on a
-machine loaded with other runs; about 25 are expected on an idle one. No
+--early` on the placed design. From a clean checkout, with an empty HOME, `.ci/run`
+took 21.5 minutes (commit `8fca27c`, beside a flow run on 8 threads). No
 check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
