@@ -12,7 +12,9 @@ ECO_ROUTE_DIR   = $(ECO_BUILD)/route
 # The base's routed database, which make gds builds
 BASE_RESULTS = $(RESULTS)
 
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(abspath $(ECO_BUILD)) \
+# -j1: the stock flow's stage targets must not run in parallel, and make
+# signoff runs the ECO under -j 3.
+ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$(abspath $(ECO_BUILD)) \
            NUM_CORES=$(NUM_CORES)
 
 .PHONY: eco-apply eco-synth eco-netlist eco-route eco-gds eco-synth-stage eco-netlist-stage \
