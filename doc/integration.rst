@@ -6,8 +6,8 @@ multi-type-tree search evaluates. Each of eight update lanes holds one
 candidate's context set in a two-port 128x64 regfile and prices its bins, and
 a version manager keeps the entry and best context sets of six tree levels
 in twelve single-port 128x64 stores. The block is one flat level,
-``porphyry``, built on ASAP7 at 1.0 GHz, with 20 SRAM macros and 47,557
-placed standard cells besides fill in run ``signoff-r4``.
+``porphyry``, built on ASAP7 at 1.0 GHz, with 20 SRAM macros and 52,783
+instances besides fill and decap in run ``signoff-r5``.
 
 You receive the block in two revisions.
 
@@ -113,7 +113,7 @@ arrival of its tree), so the block's clock insertion delay is not part of it.
 The smallest delay is 0 on each port. Sign-off drives each input with a
 ``BUFx4_ASAP7_75t_L`` and loads each output with 4 fF. A weaker driver or a
 larger load takes part of the budget. The port-register skew was 17.6 ps on
-``core_clk`` at SS in ``signoff-r4`` (8.1 ps on ``axi_clk`` in ``signoff-r3``),
+``core_clk`` at SS in ``signoff-r5`` (8.1 ps on ``axi_clk`` in ``signoff-r3``),
 against limits of 50 and 100 ps.
 
 Clocks
@@ -140,7 +140,7 @@ crossing registers by a chain of BUFx12 at its root. ``scripts/clock_skew.tcl``
 (``make check-clock-skew``) takes the mean clock arrival of ``axi_clk`` at the
 AXI-side crossing registers less that of ``core_clk`` at the core-side ones, at
 SS with extracted parasitics, and fails when it exceeds 30 ps either way. It
-read +6.5 ps on the base of ``signoff-r4``. Both arrivals are counted from the
+read +6.5 ps on the base of ``signoff-r5``. Both arrivals are counted from the
 ports, so any offset between the two port edges adds to this skew one for one,
 and no check in the block covers it. Balance the two ports in the chip's clock
 tree as you would two sinks of one clock.
@@ -326,7 +326,7 @@ project's own behavioural models.
 ============ ==================================== ==================================================
 Revision     Figures from                         State
 ============ ==================================== ==================================================
-base         run ``signoff-r4``, built from a     ``SIGNOFF PASS``: setup at SS +28.2 ps, hold at
+base         run ``signoff-r5``, built from a     ``SIGNOFF PASS``: setup at SS +28.2 ps, hold at
              clean checkout (``route-n8-r5``)     FF +14.8 ps (functional) and +11.5 ps (shift),
                                                   static drop 1.57% at SS fed at the bumps below.
                                                   Utilization (55.8%) and macro power on the

@@ -18,9 +18,9 @@ Revisions
 ============ ================================ =================================================
 Revision     Content                          Sign-off
 ============ ================================ =================================================
-base         the block as specified           ``SIGNOFF PASS`` in run ``signoff-r4``: built
-                                              from a clean checkout of commit ``05fb7e9``,
-                                              closure and sign-off of commit ``7197142``
+base         the block as specified           ``SIGNOFF PASS`` in run ``signoff-r5``: one
+                                              ``make signoff`` from a clean checkout of
+                                              commit ``8a51d42``
 freeze ECO   the base with the ``FREEZE``     not signed off: the change is proved equal to
              register at 0x020 and the lane   its RTL on the edited database (``eco-dev-r2``),
              gating (``eco/rtl.patch``)       and its routing round has not ended on a routed
@@ -45,10 +45,7 @@ Each item is listed in ``signoff/pending`` or in the run record named.
    (``runs/eco-r1.rst``).
 4. The release bars (``signoff run --release``) have not been run on either
    revision.
-5. The own checks, the typical-corner power and the ten worst paths of each
-   mode and corner were not run on the ``signoff-r4`` database
-   (``runs/signoff-r4.rst``).
-6. Every figure of timing at SS and FF, power and IR drop that involves the
+5. Every figure of timing at SS and FF, power and IR drop that involves the
    macros rests on their single typical Liberty view and is an estimate.
-7. The verification's known weaknesses, among them three surviving mutants,
+6. The verification's known weaknesses, among them three surviving mutants,
    are listed in ``doc/verification.rst``.

@@ -19,3 +19,4 @@ closure-r3,ceb6b1e,closure on route-n8-r4,8,52727,15.7,0,13.3,not run,not run,23
 eco-r1,d9433da,freeze ECO on route-n8-r5 (stopped in routing),8,not read,not read,not read,not read,not run,128,23781,not read,eco-r1.rst
 route-n8-r5,05fb7e9,detailed route and GDS (clean checkout),8,not read,-9.9,not read,14.8,0,0,23781,55.8,signoff-r4.rst
 signoff-r4,7197142,full sign-off (SIGNOFF PASS),8,not read,28.2,0,11.5,0,0,23781,55.8,signoff-r4.rst
+signoff-r5,8a51d42,clean rebuild to GDS and full sign-off (SIGNOFF PASS),8,52783,28.2,0,11.5,0,0,23781,55.8,signoff-r5.rst

@@ -22,7 +22,7 @@ cells in light blue, flops dark blue and clock cells orange.
 
 | Revision | Sign-off | Run | Commit of the figures |
 |---|---|---|---|
-| Base | **SIGNOFF PASS**, 27 checks passed | `signoff-r4` | built from a clean checkout of `05fb7e9`, closure and sign-off of `7197142` |
+| Base | **SIGNOFF PASS**, 28 checks passed | `signoff-r5` (repeats `signoff-r4`) | one `make signoff` from a clean checkout of `8a51d42` |
 | Freeze ECO | **not signed off**: its routing round has not ended on a routed base | `eco-r1`, `eco-dev-r2` | `d9433da` |
 
 Release 1.0 (`signoff run --release`) has not been run on either revision;
@@ -31,7 +31,8 @@ Release 1.0 (`signoff run --release`) has not been run on either revision;
 ## Targets and results of the base
 
 Timing, power, drop and the routing, DRC and LVS results are sign-off's, from
-run `signoff-r4`. Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup
+run `signoff-r5`, which rebuilt the base from a clean checkout of commit
+`8a51d42` with one `make signoff` and repeated `signoff-r4` figure for figure. Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup
 and 8 ps hold uncertainty, with parasitics extracted from the routed layout.
 Power and drop are at SS on the workload, fed at the bump points of
 `signoff/porphyry_feed.toml`. Figures that rest on the macros' typical-only
@@ -40,30 +41,30 @@ record beside it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bin throughput | 1 bin per lane per cycle | 1.000 on every lane (`bench_lane_bins_per_cycle`) | `signoff-r4` |
-| core_clk setup | 1.0 GHz at SS | WNS +28.2 ps (SS), +170.4 ps (TT), +234.1 ps (FF) | `signoff-r4` |
-| Hold, functional mode | clean at every corner | +39.2 ps (SS), +26.3 ps (TT), +14.8 ps (FF) | `signoff-r4` |
-| Hold, shift mode | clean at every corner | +39.8 ps (SS), +22.6 ps (TT), +11.5 ps (FF) | `signoff-r4` |
-| Slew, capacitance, fanout | Liberty and SDC limits | clean | `signoff-r4` |
-| Port buffers | every port | clean | `signoff-r4` |
-| Routing | clean | 0 router markers | `signoff-r4` |
-| DRC, LVS, equivalence | clean | clean (DRC beyond the kit's stock markers: 0) | `signoff-r4` |
-| Port-register skew | 50 ps core_clk, 100 ps axi_clk | 17.6 ps core_clk at SS | `signoff-r4` |
-| Clock skew | | 37.4 ps | `signoff-r4` |
-| core_clk to axi_clk skew | within 30 ps at SS | +6.5 ps | `signoff-r4` (`check-clock-skew`) |
-| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.57% at SS, bumps at 50 um (estimate) | `signoff-r4` |
-| Power | | 26.46 mW on the workload at SS, 11.25 mW of it in macros, 3.41 mW leakage (estimate) | `signoff-r4` |
+| Bin throughput | 1 bin per lane per cycle | 1.000 on every lane (`bench_lane_bins_per_cycle`) | `signoff-r5` |
+| core_clk setup | 1.0 GHz at SS | WNS +28.2 ps (SS), +170.4 ps (TT), +234.1 ps (FF) | `signoff-r5` |
+| Hold, functional mode | clean at every corner | +39.2 ps (SS), +26.3 ps (TT), +14.8 ps (FF) | `signoff-r5` |
+| Hold, shift mode | clean at every corner | +39.8 ps (SS), +22.6 ps (TT), +11.5 ps (FF) | `signoff-r5` |
+| Slew, capacitance, fanout | Liberty and SDC limits | clean | `signoff-r5` |
+| Port buffers | every port | clean | `signoff-r5` |
+| Routing | clean | 0 router markers | `signoff-r5` |
+| DRC, LVS, equivalence | clean | clean (DRC beyond the kit's stock markers: 0) | `signoff-r5` |
+| Port-register skew | 50 ps core_clk, 100 ps axi_clk | 17.6 ps core_clk at SS | `signoff-r5` |
+| Clock skew | | 37.4 ps | `signoff-r5` |
+| core_clk to axi_clk skew | within 30 ps at SS | +6.5 ps | `signoff-r5` (`check-clock-skew`) |
+| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.57% at SS; 1.37% and 1.46% at TT; bumps at 50 um (estimates) | `signoff-r5` |
+| Power | | 26.46 mW on the workload at SS, 11.25 mW of it in macros, 3.41 mW leakage; 28.92 mW at TT (estimates) | `signoff-r5` |
 | Outline | 1.4:1, 56% utilization, fixed at RTL freeze | frozen: core 182.358 x 130.410 um, die 184.518 x 132.570 um (24,461.6 um2) | `freeze` |
-| Utilization of the layout | 56% to 65% | 55.8%: below, see `signoff/pending` | `signoff-r4` |
-| Cells | about 50,000 instances | 47,557 placed cells without fill; 43,409 after synthesis | `signoff-r4` |
+| Utilization of the layout | 56% to 65% | 55.8%: below, see `signoff/pending` | `signoff-r5` |
+| Instances | about 50,000 | 52,783 with taps and macros, without 64,296 fill and decap cells | `signoff-r5` (`make targets`) |
 | Macros | 16 to 20 | 20 (8 lanes) | `lane-count` |
-| SLVT share | at most 32% | 12.8% | `signoff-r3` (`make targets`), not read on `signoff-r4` |
-| Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | `signoff-r3` (`make macro-power`) |
+| SLVT share | at most 32% | 12.8% | `signoff-r5` (`make targets`) |
+| Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | `signoff-r5` (`make macro-power`) |
 | Macro power, all-distinct stream | same | 6.12 mW a regfile at best (estimate): missed | `macro-power` |
 | Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | `route-n8-r5` |
-| Wire | | 353,065 um, 551,335 vias | `signoff-r4` |
-| Bench coverage | 90% of lines and branches | pass | `signoff-r4` |
-| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | `signoff-r4` |
+| Wire | | 353,065 um, 551,335 vias | `signoff-r5` |
+| Bench coverage | 90% of lines and branches | pass | `signoff-r5` |
+| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | `signoff-r5` |
 
 ## Targets of the freeze ECO
 
@@ -83,9 +84,13 @@ self-checking testbench (12 runs), the constraints of both modes, and the
 flow from synthesis to GDS and hand-off views on the designed floorplan, with
 scan chains stitched, the crossing skew matched, a closure stage on the
 routed database and a power grid fed at bumps. The base passes sign-off
-(`signoff-r4`) from a clean checkout: setup and hold in both modes at every
-corner, slew, routing, DRC, LVS, equivalence, gate-level simulation and IR
-drop.
+from one `make signoff` on a clean checkout (`signoff-r5`): setup and hold in
+both modes at every corner, slew, routing, DRC, LVS, equivalence, gate-level
+simulation and IR drop. Of the own checks, scan shift, four-state
+simulation, crossing skew, the SLVT share and the instance count pass; the
+two misses below fail theirs, so `make signoff` ends with an error after
+the sign-off passes. The ten worst paths of each mode and corner are in
+`runs/signoff-r5.rst`.
 
 Open:
 
@@ -94,9 +99,6 @@ Open:
 - The all-distinct context stream misses the macro power budget: 6.12 mW a
   regfile at best against 3.0 mW, which the Liberty's 1.345 pJ per clock
   edge makes unreachable (`signoff/pending`, `runs/macro-power.rst`).
-- The own checks (scan shift, four-state simulation, targets, macro power),
-  the typical-corner power and the ten worst paths were not run on the
-  `signoff-r4` database, which was lost with its machine.
 - The freeze ECO is proved equal to its RTL and passes its tests on the
   edited database, but its routing round has not ended on a routed base, so
   it has no GDS, views or sign-off.
