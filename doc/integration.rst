@@ -228,8 +228,8 @@ SDFHx1 has only a QN output, and each link runs from a QN to the next SI
 through buffers only, so every stage inverts. A chain with an odd number of
 stages therefore returns its input inverted. ``scripts/scan_shift.py`` checks
 the chain file against the netlist, derives the polarity of each chain and
-shifts a pattern through at 10 ns (PASS in ``signoff-r3``, longest chain 901
-stages). The base's chains, from the chain file of ``route-n8-r3``, are these.
+shifts a pattern through at 10 ns (PASS in ``signoff-r5``, longest chain 901
+stages). The base's chains, from the chain file of ``signoff-r5``, are these.
 
 ===== ============ ====== ============
 Chain Clock        Stages scan_out
