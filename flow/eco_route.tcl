@@ -39,43 +39,26 @@ dict for {net flag} $reroute {
   }
 }
 
-# Route globally, then keep the guides of the rerouted nets only
+# Route globally, then keep the guides of the nets of this round only
 # The detailed router rips up and reroutes every net that has a guide, and
 # the base database keeps the guides of all its nets. Without this, the
 # round becomes a full detailed route from the guides.
-# Nets whose guides cross a cell of a rerouted net keep their guides too, so
-# that the router may move them out of the way of the new pins. Without them,
-# new pins under an untouched M2 wire end in shorts that no iteration mends.
-proc route_globally {} {
-  global block reroute
+# Nets whose guides cross a marked box keep their guides too, so that the
+# router may move them out of the way of the new pins. Without them, new pins
+# under an untouched M2 wire end in shorts that no iteration mends.
+# boxes: {xmin ymin xmax ymax} in database units, marked with a margin
+proc route_globally {active boxes} {
+  global block
   global_route -congestion_iterations 30 -verbose
 
-  # Mark the 5 um bins around the new cells, or around every cell of the
-  # rerouted nets where the new cells are not named
+  # Mark the 5 um bins around the boxes
   set bin [expr {5 * [$block getDbUnitsPerMicron]}]
   set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  set cells {}
-  if {[info exists ::env(ECO_NEW_CELLS)]} {
-    foreach inst [$block getInsts] {
-      foreach pattern $::env(ECO_NEW_CELLS) {
-        if {[string match $pattern [$inst getName]]} {
-          lappend cells $inst
-          break
-        }
-      }
-    }
-  } else {
-    dict for {net flag} $reroute {
-      foreach iterm [$net getITerms] {
-        lappend cells [$iterm getInst]
-      }
-    }
-  }
   set marked [dict create]
-  foreach inst $cells {
-    set box [$inst getBBox]
-    for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
-      for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set x [expr {($x0 - $margin) / $bin}]} {$x <= ($x1 + $margin) / $bin} {incr x} {
+      for {set y [expr {($y0 - $margin) / $bin}]} {$y <= ($y1 + $margin) / $bin} {incr y} {
         dict set marked $x,$y 1
       }
     }
@@ -85,7 +68,7 @@ proc route_globally {} {
   set cleared 0
   set kept 0
   foreach net [$block getNets] {
-    if {[dict exists $reroute $net] || [$net getSigType] in {POWER GROUND}} {
+    if {[dict exists $active $net] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set guides [$net getGuides]
@@ -116,50 +99,151 @@ proc route_globally {} {
       incr cleared
     }
   }
-  puts "eco_route: guides cleared on $cleared nets, kept on $kept nets beside the changes, [dict size $reroute] nets to route"
+  puts "eco_route: guides cleared on $cleared nets, kept on $kept nets beside the changes, [dict size $active] nets to route"
+}
+
+# Boxes of the new cells, or of every cell of the rerouted nets where the new
+# cells are not named
+set boxes {}
+if {[info exists ::env(ECO_NEW_CELLS)]} {
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(ECO_NEW_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        break
+      }
+    }
+  }
+} else {
+  dict for {net flag} $reroute {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
 }
 source $::env(FASTROUTE_TCL)
-route_globally
+route_globally $reroute $boxes
 
-# Route the rerouted nets among the kept wires
+# Markers of the router's report: a list of {box nets}
+proc read_markers {report} {
+  global block
+  set units [$block getDbUnitsPerMicron]
+  set markers {}
+  if {![file exists $report]} {
+    error "eco_route: no marker report $report"
+  }
+  set channel [open $report]
+  set nets {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [regexp -all -inline {net:(\S+)} $sources]
+      set nets [lmap {all name} $nets {set name}]
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      set box [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $units)}}]
+      lappend markers [list $box $nets]
+      set nets {}
+    }
+  }
+  close $channel
+  return $markers
+}
+
+# Route the nets of the round among the kept wires
 # A cell placed beside an untouched one can take its pin's last access point,
 # and the router then stops with DRT-1231. The net of each such pin loses its
 # wire and joins the round, which is then run again.
+# Markers that the router leaves are mended in up to ECO_REPAIR_ROUNDS more
+# rounds: the signal nets named in each marker lose their wires and are
+# routed again, with the nets beside the markers free to move.
 set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+# ECO_ROUTE_END_ITER stops the router early, for a look at its markers
+set end_iter 64
+if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
+  set end_iter $::env(ECO_ROUTE_END_ITER)
+}
+set repair_rounds 2
+if {[info exists ::env(ECO_REPAIR_ROUNDS)]} {
+  set repair_rounds $::env(ECO_REPAIR_ROUNDS)
+}
+set active $reroute
+set round 0
+set attempt 1
+while {1} {
+  file delete -force $report
+  if {[catch {detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1} message]} {
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      error $message
+    }
+    incr attempt
+    after 2000
+    set channel [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set added 0
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco_route: no instance for $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {![dict exists $reroute $net]} {
+        catch {odb::dbWire_destroy [$net getWire]}
+        dict set reroute $net 1
+        dict set active $net 1
+        incr added
+        puts "eco_route: [$net getName] joins the round for its pin $pin"
+      }
+    }
+    if {$added == 0} {
+      error "eco_route: DRT-1231 without a new pin to free ($message)"
+    }
+    route_globally $active $boxes
+    continue
+  }
+
+  # Markers left
+  set markers [read_markers $report]
+  puts "eco_route: round $round ends with [llength $markers] markers"
+  file copy -force $report $::env(REPORTS_DIR)/5_route_drc_round$round.rpt
+  write_db $::env(RESULTS_DIR)/5_route_round$round.odb
+  if {[llength $markers] == 0 || $round >= $repair_rounds} {
     break
   }
-  if {![string match *DRT-1231* $message] || $attempt == 3} {
-    error $message
-  }
-  after 2000
-  set channel [open $log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  set added 0
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco_route: no instance for $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {![dict exists $reroute $net]} {
-      catch {odb::dbWire_destroy [$net getWire]}
-      dict set reroute $net 1
-      incr added
-      puts "eco_route: [$net getName] joins the round for its pin $pin"
+  incr round
+  set active [dict create]
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker box names
+    lappend boxes $box
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set active $net 1
     }
   }
-  if {$added == 0} {
-    error "eco_route: DRT-1231 without a new pin to free ($message)"
+  if {[dict size $active] == 0} {
+    puts "eco_route: no signal net in the markers to route again"
+    break
   }
-  route_globally
+  dict for {net flag} $active {
+    catch {odb::dbWire_destroy [$net getWire]}
+    dict set reroute $net 1
+  }
+  puts "eco_route: repair round $round: [dict size $active] nets of [llength $markers] markers routed again"
+  route_globally $active $boxes
 }
 
 # Fill and connect supplies
