@@ -32,11 +32,14 @@ remove_fillers
 
 # Drop the old wires of the rerouted nets
 # The global router skips a net that has a wire, so this comes first.
+# A resumed round keeps the wires that its first round laid.
+if {![info exists ::env(ECO_ROUTE_RESUME)] || $::env(ECO_ROUTE_RESUME) eq ""} {
 dict for {net flag} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
 }
 
 # Route globally, then keep the guides of the nets of this round only
@@ -50,6 +53,9 @@ dict for {net flag} $reroute {
 proc route_globally {active boxes} {
   global block
   global_route -congestion_iterations 30 -verbose
+  dict for {net flag} $active {
+    dict set ::routed $net 1
+  }
 
   # Mark the 5 um bins around the boxes
   set bin [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -94,6 +100,7 @@ proc route_globally {active boxes} {
     }
     if {$near} {
       incr kept
+      dict set ::routed $net 1
     } else {
       $net clearGuides
       incr cleared
@@ -123,8 +130,9 @@ if {[info exists ::env(ECO_NEW_CELLS)]} {
     }
   }
 }
+# Nets that this stage routes, in any round
+set routed [dict create]
 source $::env(FASTROUTE_TCL)
-route_globally $reroute $boxes
 
 # Markers of the router's report: a list of {box nets}
 proc read_markers {report} {
@@ -168,10 +176,28 @@ set repair_rounds 2
 if {[info exists ::env(ECO_REPAIR_ROUNDS)]} {
   set repair_rounds $::env(ECO_REPAIR_ROUNDS)
 }
+# With ECO_ROUTE_RESUME set, ECO_ROUTE_ODB is the database of a finished
+# first round, whose marker report is 5_route_drc_round0.rpt; the nets that
+# it routed are those that still have guides. The stage then goes on with
+# the repair rounds.
 set active $reroute
 set round 0
 set attempt 1
+set resume [expr {[info exists ::env(ECO_ROUTE_RESUME)] && $::env(ECO_ROUTE_RESUME) ne ""}]
+if {!$resume} {
+  route_globally $active $boxes
+}
 while {1} {
+  if {$resume} {
+    set resume 0
+    set markers [read_markers $::env(REPORTS_DIR)/5_route_drc_round0.rpt]
+    foreach net [$block getNets] {
+      if {[llength [$net getGuides]]} {
+        dict set routed $net 1
+      }
+    }
+    puts "eco_route: round 0 resumed from its database, [llength $markers] markers, [dict size $routed] nets routed"
+  } else {
   file delete -force $report
   if {[catch {detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1} message]} {
     if {![string match *DRT-1231* $message] || $attempt == 3} {
@@ -214,26 +240,40 @@ while {1} {
   puts "eco_route: round $round ends with [llength $markers] markers"
   file copy -force $report $::env(REPORTS_DIR)/5_route_drc_round$round.rpt
   write_db $::env(RESULTS_DIR)/5_route_round$round.odb
+  }
   if {[llength $markers] == 0 || $round >= $repair_rounds} {
     break
   }
+  # Only the nets that this stage routed are routed again. A marker between
+  # nets that it did not route, such as a clock trunk beside a supply rail,
+  # lies on wires of the base and is left as it is.
   incr round
   set active [dict create]
   set boxes {}
+  set kept_markers 0
   foreach marker $markers {
     lassign $marker box names
-    lappend boxes $box
+    set own {}
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         set net [$block findNet [string map {\\ {}} $name]]
       }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+      if {$net ne "NULL" && [dict exists $routed $net] && ![$net isSpecial]
+          && [$net getSigType] ni {POWER GROUND}} {
+        lappend own $net
       }
+    }
+    if {![llength $own]} {
+      incr kept_markers
+      continue
+    }
+    lappend boxes $box
+    foreach net $own {
       dict set active $net 1
     }
   }
+  puts "eco_route: $kept_markers markers lie only on nets that this stage did not route"
   if {[dict size $active] == 0} {
     puts "eco_route: no signal net in the markers to route again"
     break
