@@ -333,8 +333,9 @@ base         run ``signoff-r5``, built from a     ``SIGNOFF PASS``: setup at SS 
                                                   all-distinct stream are listed misses.
 freeze ECO   run ``eco-dev-r2``, on the edited    Not signed off. The change is proved equal to
              database before routing              its RTL and passes its tests; its routing round
-                                                  has not ended on a routed base (``eco-r1``),
-                                                  so it has no GDS, views or timing figures.
+                                                  has not ended clean on the routed base
+                                                  (``eco-r2``, ``eco-r3``), so it has no GDS,
+                                                  views or timing figures.
 ============ ==================================== ==================================================
 
 The base's figures, and the ECO's once it is built, are given in the project

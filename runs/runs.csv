@@ -22,3 +22,4 @@ signoff-r4,7197142,full sign-off (SIGNOFF PASS),8,not read,28.2,0,11.5,0,0,23781
 signoff-r5,8a51d42,clean rebuild to GDS and full sign-off (SIGNOFF PASS),8,52783,28.2,0,11.5,0,0,23781,55.8,signoff-r5.rst
 eco-r2,c7dd7b0,freeze ECO on signoff-r5 (stopped in routing),8,not read,not read,not read,not read,not run,22,23781,not read,eco-r2.rst
 release-r1,8a51d42,release bars on the base (SIGNOFF PASS),8,52783,28.2,0,11.5,0,0,23781,55.8,release-r1.rst
+eco-r3,988310d and 4230304,freeze ECO on signoff-r5 (first round and repair round; stopped),8,not read,not read,not read,not read,not run,22,23781,not read,eco-r3.rst

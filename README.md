@@ -23,9 +23,11 @@ cells in light blue, flops dark blue and clock cells orange.
 | Revision | Sign-off | Run | Commit of the figures |
 |---|---|---|---|
 | Base | **SIGNOFF PASS**, 28 checks passed | `signoff-r5` (repeats `signoff-r4`) | one `make signoff` from a clean checkout of `8a51d42` |
-| Freeze ECO | **not signed off**: its routing round has not ended on a routed base | `eco-r1`, `eco-dev-r2` | `d9433da` |
+| Freeze ECO | **not signed off**: its routing round leaves 22 router markers, 19 between the base's untouched clock trunks and supply rails and 3 between a routed net and a clock leaf | `eco-r2`, `eco-r3`, `eco-dev-r2` | `c7dd7b0`, `988310d`, `4230304` |
 
-Release 1.0 (`signoff run --release`) has not been run on either revision;
+The base also passes the release bars: `signoff run --release` gave SIGNOFF
+PASS with 29 checks and its figures compared with `runs/signoff.csv`
+(`release-r1`). Release 1.0 of the freeze ECO has not been run.
 `doc/release_notes.rst` lists what is open.
 
 ## Targets and results of the base
@@ -73,7 +75,7 @@ record beside it.
 | Cells added | at most 150 | 141 (21 flops) | `eco-dev-r2` |
 | Cells moved | at most 400 | 0 | `eco-dev-r2` |
 | Equivalence with the patched RTL, gate-level simulation, patched bench, frozen base | pass | pass, on the edited database before routing | `eco-dev-r2` |
-| Routing of the changed nets | clean | not ended: the round stalled at 128 markers on a base of the same flow | `eco-r1` |
+| Routing of the changed nets | clean | 22 router markers after the first round (`eco-r2`), still 22 after a repair round (`eco-r3`): missed | `eco-r2`, `eco-r3` |
 | Timing, power, DRC, LVS of the routed ECO | as the base | not run | |
 
 ## What is closed and what is open
@@ -100,9 +102,11 @@ Open:
   regfile at best against 3.0 mW, which the Liberty's 1.345 pJ per clock
   edge makes unreachable (`signoff/pending`, `runs/macro-power.rst`).
 - The freeze ECO is proved equal to its RTL and passes its tests on the
-  edited database, but its routing round has not ended on a routed base, so
-  it has no GDS, views or sign-off.
-- Release 1.0 has not been run.
+  edited database, but its routing round has not ended clean on the routed
+  base, so it has no GDS, views or sign-off, and no release. Of the 22
+  router markers, 19 lie between the base's clock trunks, which the round
+  does not route, and the supply rails, and 3 between `net8677` and a clock
+  leaf; routing `net8677` again did not mend them (`runs/eco-r3.rst`).
 
 Known weaknesses of the verification are listed in `doc/verification.rst`.
 
