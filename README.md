@@ -133,7 +133,9 @@ CI runs `.ci/run`, which installs the Debian packages that it needs and runs
 mutants on 6 threads) beside synthesis, floorplan and global placement, and
 then the floorplan check on a damaged configuration beside `signoff run
 --early` on the placed design. From a clean checkout, with an empty HOME, `.ci/run`
-took 21.5 minutes (commit `8fca27c`, beside a flow run on 8 threads). No
+took 21.5 minutes at commit `8fca27c` and 32 minutes at commit `aa9502a`,
+where global placement alone took 8.6 minutes against 5.3; the 20 minutes
+aimed at are not reached. No
 check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
