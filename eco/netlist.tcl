@@ -196,7 +196,6 @@ while {[gets $chain_file line] >= 0} {
 }
 close $chain_file
 
-set scan_flop [$db findMaster SDFHx1_ASAP7_75t_L]
 set flops_added {}
 
 # The nearest flop on the same clock leaf whose QN feeds the next SI
@@ -226,10 +225,15 @@ proc chain_neighbor {reference} {
   return $best
 }
 
-proc scan_flop {name data near} {
-  global block scan_flop chains added flops_added
+# A flop that drives a net across the die is given a stronger output.
+proc scan_flop {name data near {strength x1}} {
+  global block db chains added flops_added
   set reference [chain_neighbor $near]
-  set inst [odb::dbInst_create $block $scan_flop [escaped $name]]
+  set master [$db findMaster SDFH${strength}_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "eco: no cell SDFH$strength"
+  }
+  set inst [odb::dbInst_create $block $master [escaped $name]]
   foreach pin {CLK SE} {
     [$inst findITerm $pin] connect [pin_net $reference $pin]
   }
@@ -318,12 +322,15 @@ set address_qn {}
 for {set bit 0} {$bit < 10} {incr bit} {
   lappend address_qn [qn "u_axi_regs.address\[$bit\]"]
 }
-set low_zero [gate AND5x1 eco_address_low_zero [list A [lindex $address_qn 0] B [lindex $address_qn 1] \
+# The decode lies on the core side's register range and request paths,
+# which the base left 28 ps of setup slack: its first gates take the x2
+# strength, which an x1 chain needs to keep positive slack at SS (eco-r4).
+set low_zero [gate AND5x2 eco_address_low_zero [list A [lindex $address_qn 0] B [lindex $address_qn 1] \
   C [lindex $address_qn 2] D [lindex $address_qn 4] E [lindex $address_qn 5]] $core_reference]
 set high_zero [gate AND4x1 eco_address_high_zero [list A [lindex $address_qn 6] B [lindex $address_qn 7] \
   C [lindex $address_qn 8] D [lindex $address_qn 9]] $core_reference]
 set address_3 [true_net "u_axi_regs.address\[3\]" $core_reference]
-set freeze_word [gate AND3x1 eco_freeze_word [list A $low_zero B $high_zero C $address_3] $core_reference]
+set freeze_word [gate AND3x2 eco_freeze_word [list A $low_zero B $high_zero C $address_3] $core_reference]
 puts "eco: address decode done"
 
 # Lanes streaming or draining, the lane states with bit 1 set
@@ -357,7 +364,7 @@ set lanes_active [lindex $pairs 0]
 # readers are told apart by the registers that they reach.
 set write [true_net u_axi_regs.access_write $core_reference]
 set idle [true_net "u_axi_regs.u_core.state\[0\]" $core_reference]
-set freeze_write_word [gate AND3x1 eco_freeze_write_word [list A $freeze_word B $write C $idle] $core_reference]
+set freeze_write_word [gate AND3x2 eco_freeze_write_word [list A $freeze_word B $write C $idle] $core_reference]
 set freeze_wait [gate AND2x2 u_axi_regs.u_core.freeze_wait [list A $freeze_write_word B $lanes_active] $core_reference]
 set request_qn [qn u_axi_regs.request]
 set request_open_n [gate OR2x2 u_axi_regs.u_core.request_open_n [list A $request_qn B $freeze_wait] $core_reference]
@@ -395,7 +402,7 @@ proc reached_registers {iterm} {
 
 # Split a request net, descending through buffers and inverters that serve
 # both clocks
-set request_open [gate INVx1 u_axi_regs.u_core.request_open [list A $request_open_n] $core_reference]
+set request_open [gate INVx3 u_axi_regs.u_core.request_open [list A $request_open_n] $core_reference]
 set request_gates [lrange $added end-1 end]
 set core_readers 0
 set axi_readers 0
@@ -456,13 +463,16 @@ foreach bit {0 1 2 3 8} name {freeze_group[0] freeze_group[1] freeze_group[2] fr
     set hold_n($strobe) [gate AO21x1 [unique eco_freeze_hold_n] [list A1 $freeze_take A2 $strobe_net B $reset] $core_reference]
   }
   set data_net [odb::dbNet_create $block [unique eco_freeze_next]]
-  set flop [scan_flop "u_axi_regs.u_core.$name\$_SDFFE_PP0P_" $data_net $core_reference]
+  # Each FREEZE flop drives a compare in all eight lanes, over the die: an
+  # x1 output left 0.65 ns of slew and 51 fF against 0.32 ns and 46 fF
+  # (eco-r4), and x4 meets both without a buffer.
+  set flop [scan_flop "u_axi_regs.u_core.$name\$_SDFFE_PP0P_" $data_net $core_reference x4]
   set next [gate OAI22x1 [$data_net getName] [list A1 $load_n($strobe) A2 [qn "u_axi_regs.write_data\[$bit\]"] \
     B1 $hold_n($strobe) B2 [pin_net $flop QN]] $core_reference]
   lappend freeze_bits $bit [pin_net $flop QN]
 }
 set freeze_group_qn [lrange [dict values $freeze_bits] 0 3]
-set freeze_enable [gate INVx1 u_axi_regs.u_core.freeze_enable [list A [dict get $freeze_bits 8]] $core_reference]
+set freeze_enable [gate INVx4 u_axi_regs.u_core.freeze_enable [list A [dict get $freeze_bits 8]] $core_reference]
 puts "eco: FREEZE register added"
 
 # Read FREEZE

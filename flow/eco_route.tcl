@@ -244,9 +244,15 @@ while {1} {
   if {[llength $markers] == 0 || $round >= $repair_rounds} {
     break
   }
-  # Only the nets that this stage routed are routed again. A marker between
-  # nets that it did not route, such as a clock trunk beside a supply rail,
-  # lies on wires of the base and is left as it is.
+  # A marker that names a net which this stage routed has every signal net
+  # that it names routed again, kept clock wires among them: a new wire's
+  # end beside a kept clock leaf is mended only when the leaf's wire may move
+  # too (eco-r3). The frozen clock tree is its cells, places and sinks, not
+  # its wires. A marker that names only nets which the stage did not route
+  # lies on wires of the base and is left as it is: in eco-r3 these were
+  # clock trunks beside supply rails, held by the router to the double
+  # spacing of the clock's non-default rule, which sign-off's routing check
+  # passes.
   incr round
   set active [dict create]
   set boxes {}
@@ -254,17 +260,21 @@ while {1} {
   foreach marker $markers {
     lassign $marker box names
     set own {}
+    set ours 0
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         set net [$block findNet [string map {\\ {}} $name]]
       }
-      if {$net ne "NULL" && [dict exists $routed $net] && ![$net isSpecial]
+      if {$net ne "NULL" && ![$net isSpecial]
           && [$net getSigType] ni {POWER GROUND}} {
         lappend own $net
+        if {[dict exists $routed $net]} {
+          set ours 1
+        }
       }
     }
-    if {![llength $own]} {
+    if {!$ours} {
       incr kept_markers
       continue
     }
