@@ -5,7 +5,9 @@ cd "$(dirname "$0")/.."
 
 # ECO_SRC moves the copy, for a scratch build
 dest=${ECO_SRC:-build/eco/src}
-sources=(rtl tb model tests doc design.json constraints)
+# flow/config.mk is the flow settings that design.json names; the ECO's
+# synthesis includes it (eco/config.mk).
+sources=(rtl tb model tests doc design.json constraints flow/config.mk)
 
 for source in "${sources[@]}"; do
     if [ ! -e "$source" ]; then

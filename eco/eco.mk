@@ -22,7 +22,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$
 
 # Patched copy of the sources
 ECO_APPLY_INPUTS = eco/apply.sh $(sort $(wildcard eco/*.patch)) \
-                   $(if $(ECO_FROM),$(shell git rev-parse $(ECO_FROM)),$(sort $(shell find rtl tb model tests doc design.json constraints -type f -not -path '*__pycache__*'))) \
+                   $(if $(ECO_FROM),$(shell git rev-parse $(ECO_FROM)),$(sort $(shell find rtl tb model tests doc design.json constraints flow/config.mk -type f -not -path '*__pycache__*'))) \
                    "$(abspath $(ECO_SRC))"
 
 eco-apply:
