@@ -265,6 +265,7 @@ FORCE:
 # Release bars on both revisions, where nothing may be open
 release:
 	signoff run signoff/porphyry.toml -D build=$(BUILD) --release --out build/signoff-release -j 8
+	$(MAKE) --no-print-directory eco-record-in
 	cd $(ECO_SRC) && signoff run $(CURDIR)/signoff/porphyry_eco.toml -D main=$(CURDIR) -D build=$(abspath $(BUILD)) \
 	  -D eco_build=$(abspath $(ECO_BUILD)) --release --out $(abspath build/signoff-eco-release) -j 8
 

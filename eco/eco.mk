@@ -17,7 +17,7 @@ BASE_RESULTS = $(RESULTS)
 ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$(abspath $(ECO_BUILD)) \
            NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco-apply eco-synth eco-netlist eco-route eco-gds eco-synth-stage eco-netlist-stage \
+.PHONY: eco-record-in eco-apply eco-synth eco-netlist eco-route eco-gds eco-synth-stage eco-netlist-stage \
         eco-route-stage eco-gds-stage eco-base eco-views eco-views-stage eco-scan-shift eco-signoff
 
 # Patched copy of the sources
@@ -138,11 +138,22 @@ ECO_SIGNOFF_JOBS ?= 8
 # rather than running it. Failures are collected in signoff_failed.txt.
 ECO_FAILED = $(abspath $(ECO_BUILD))/signoff_failed.txt
 
+# The ECO's record, runs/signoff.csv of the patched copy, is kept in this
+# repository as runs/signoff_eco.csv: it is copied in before each run, and
+# out again after a recorded one.
+ECO_RECORD = runs/signoff_eco.csv
+
+eco-record-in:
+	@mkdir -p $(ECO_SRC)/runs
+	@if [ -f $(ECO_RECORD) ]; then cp $(ECO_RECORD) $(ECO_SRC)/runs/signoff.csv; fi
+
 eco-signoff: eco-gds
 	@rm -f $(ECO_FAILED)
+	@$(MAKE) --no-print-directory eco-record-in
 	cd $(ECO_SRC) && signoff run $(CURDIR)/signoff/porphyry_eco.toml -D main=$(CURDIR) -D build=$(abspath $(BUILD)) \
 	  -D eco_build=$(abspath $(ECO_BUILD)) --out $(abspath $(ECO_SIGNOFF_DIR)) -j $(ECO_SIGNOFF_JOBS) \
 	  $(if $(RECORD),--record) || echo signoff >> $(ECO_FAILED)
+	$(if $(RECORD),cp $(ECO_SRC)/runs/signoff.csv $(ECO_RECORD) || echo record >> $(ECO_FAILED))
 	$(MAKE) --no-print-directory eco-scan-shift || echo scan-shift >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory targets FINAL_ODB=$(ECO_RESULTS)/6_final.odb || echo targets >> $(ECO_FAILED)
 	@if [ -s $(ECO_FAILED) ]; then echo "FAIL eco-signoff:" $$(cat $(ECO_FAILED)); exit 1; fi
