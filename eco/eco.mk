@@ -17,7 +17,7 @@ BASE_RESULTS = $(RESULTS)
 ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$(abspath $(ECO_BUILD)) \
            NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco-record-in eco-apply eco-synth eco-netlist eco-route eco-gds eco-synth-stage eco-netlist-stage \
+.PHONY: eco-picture eco-record-in eco-apply eco-synth eco-netlist eco-route eco-gds eco-synth-stage eco-netlist-stage \
         eco-route-stage eco-gds-stage eco-base eco-views eco-views-stage eco-scan-shift eco-signoff
 
 # Patched copy of the sources
@@ -120,6 +120,14 @@ eco-views-stage:
 	  grep "^views:" $(ECO_VIEWS_DIR)/views_$$corner.log; \
 	done
 	for sdc in $(VIEW_SDC_FILES); do cp $$sdc $(ECO_VIEWS_DIR)/porphyry_$$(basename $$sdc); done
+
+# Picture of the ECO's final layout, with its new cells marked
+ECO_MARK = eco_* *_frozen* *freeze_group* *freeze_enable* *read_request* *core_word*
+
+eco-picture: eco-gds
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_BOXES=$(ECO_BUILD)/boxes.txt PICTURE_MARK='$(ECO_MARK)' \
+	  $(OPENROAD) -exit -no_splash -no_init scripts/layout_boxes.tcl
+	klayout -zz -rd boxes=$(ECO_BUILD)/boxes.txt -rd png=$(ECO_BUILD)/porphyry_eco.png -r scripts/layout_picture.py
 
 # Scan shift through the ECO's chains, with its new flops spliced in
 eco-scan-shift: eco-gds

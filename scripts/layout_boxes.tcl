@@ -7,8 +7,31 @@ set out [open $::env(PICTURE_BOXES) w]
 # Write the die, then one box a line: kind, x0, y0, x1, y1 in database units
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+# PICTURE_MARK names instance patterns, such as an ECO's new cells, drawn as
+# 2 um squares of their own kind so that they show at the picture's scale.
+set marks {}
+if {[info exists ::env(PICTURE_MARK)]} {
+  set marks $::env(PICTURE_MARK)
+}
+set marked 0
+set half [expr {[$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set mark 0
+  foreach pattern $marks {
+    if {[string match $pattern [$inst getName]]} {
+      set mark 1
+      break
+    }
+  }
+  if {$mark} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    puts $out "eco [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]"
+    incr marked
+    continue
+  }
   if {[$master isBlock]} {
     set kind macro
   } elseif {[$master isSequential]} {
@@ -39,4 +62,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $out
-puts "boxes: $::env(PICTURE_BOXES)"
+if {[llength $marks] && !$marked} {
+  puts "boxes: no instance matches PICTURE_MARK"
+  exit 1
+}
+puts "boxes: $::env(PICTURE_BOXES), $marked marked"

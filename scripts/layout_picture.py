@@ -14,6 +14,7 @@ COLOURS = {
     "flop": 0x2a4f8f,
     "macro": 0x808080,
     "pin": 0xd00000,
+    "eco": 0xe000e0,
 }
 
 # Read the boxes into one layer a kind
@@ -43,7 +44,7 @@ view.set_config("grid-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
-for kind in ["physical", "blockage", "logic", "buffer", "clock", "flop", "macro", "pin", "die"]:
+for kind in ["physical", "blockage", "logic", "buffer", "clock", "flop", "macro", "pin", "eco", "die"]:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{list(COLOURS).index(kind)}/0@{index + 1}"
     properties.fill_color = COLOURS[kind]
