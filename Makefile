@@ -40,7 +40,7 @@ VIEW_SDC_FILES = $(SDC_FILES) constraints/shift_resets.sdc
 
 .PHONY: synth floorplan floorplan-stage place place-stage check-place check-floorplan check-floorplan-fails clean-flow \
         cts cts-stage check-clock-skew check-clock-skew-fails grt grt-stage route route-stage closure closure-stage gds gds-stage \
-        views views-stage timing model cases bench mutants early picture ci ci-function ci-layout ci-fails ci-early
+        views base-views views-stage timing model cases bench mutants early picture ci ci-function ci-layout ci-fails ci-early
 
 # Synthesis
 synth:
@@ -209,8 +209,12 @@ gds-stage:
 	$(ORFS_BACKEND) do-finish do-gds
 	$(MAKE) --no-print-directory check-clock-skew CLOCK_SKEW_ODB=$(RESULTS)/6_final.odb
 
-# Hand-off views, one session a corner
-views: gds
+# Hand-off views of both revisions: the base's, and the freeze ECO's, which
+# make eco-views builds from the ECO on the base's routed database
+views: base-views $(if $(wildcard eco/rtl.patch),eco-views)
+
+# The base's hand-off views, one session a corner
+base-views: gds
 	@flow/scripts/stage.sh views $(STAMPS) $(STAMPS)/gds.sha flow/scripts/views.tcl $(VIEW_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory views-stage
 
@@ -237,7 +241,7 @@ signoff: gds
 	@$(MAKE) --no-print-directory -k -j 3 signoff-base $(if $(wildcard eco/rtl.patch),eco-signoff eco-views)
 
 # The base's sign-off and own checks, beside the freeze ECO's build and sign-off
-signoff-base: views
+signoff-base: base-views
 	@status=0; \
 	signoff run signoff/porphyry.toml -D build=$(BUILD) --out build/signoff-full -j 8 $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory power-typical || status=1; \

@@ -100,28 +100,28 @@ them cycle by cycle, against the routed base where a figure was needed.
 === ============================================================ ======== ============================================================ =====================================
 No. Failing case                                                 Severity Fix                                                          Covered by
 === ============================================================ ======== ============================================================ =====================================
-20  With the freeze ECO as patched, each lane adds three flag    high     Gate the D inputs of the ``store_we`` and ``fwd_sel`` flops  ECO run: instance count of the script
-    flops, a group compare with the enable (five cells), the              with the stage-3 flag, which gives both the same value in    against 150, and equivalence with the
-    read force and two output gates. The flags pass QN to D with          every cycle and drops the stage-4 flag, and decode the wait  patched RTL (to be added)
-    no logic between them, and 3,812 of the routed base's 6,434           from bit 1 of each lane's state. The estimate falls to 155,
-    scan inputs needed a hold buffer, so each new link costs              so the ECO script must report its count and fail above 150
+20  With the freeze ECO as patched, each lane adds three flag    high     Gate the D inputs of the ``store_we`` and ``fwd_sel`` flops  the netlist stage's count (141) and
+    flops, a group compare with the enable (five cells), the              with the stage-3 flag, which gives both the same value in    the ECO sign-off's goal ``cells_added``
+    read force and two output gates. The flags pass QN to D with          every cycle and drops the stage-4 flag, and decode the wait  (at most 150); equiv with the
+    no logic between them, and 3,812 of the routed base's 6,434           from bit 1 of each lane's state. The estimate falls to 155,  resynthesized patched RTL (``eco-r4``,
+    scan inputs needed a hold buffer, so each new link costs              so the ECO script must report its count and fail above 150   ``eco-r5``)
     about 0.6 more. That is about 14 cells a lane and 112 for             (specification, section ECO readiness, updated). Placing the
     eight. The register block adds about 58 with its decode of            group and enable in reserved bits of an existing core-side
     0x020 on both sides, and the five FREEZE nets need about 10           register would save the AXI-side decode, about 16 more.
     buffers over their 155 um, about 180 in all against the
     limit of 150.
 21  A frozen bin that still sets its word's dirty bit (the dirty low      Read ``COPIED`` with the other registers after each frozen   bench ``slices`` in the ECO revision,
-    bits enabled by ``store_we`` instead of ``store_write``)              section. The case then expects 0x00000C81 at line 1113 of    once the test patch reads ``COPIED``
-    passes the ECO bench, 16 of 16 runs. The freeze section of            ``slices.txt``, the variant returns 0x00000CB4 and fails,
+    bits enabled by ``store_we`` instead of ``store_write``)              section. The case then expects 0x00000C81 at line 1113 of    which reads ``COPIED`` after each
+    passes the ECO bench, 16 of 16 runs. The freeze section of            ``slices.txt``, the variant returns 0x00000CB4 and fails,    frozen section (``eco/tests.patch``)
     ``slices`` never reads ``COPIED`` before the core reset               and the patched RTL passes.
     clears it, and the generated ``slices.txt`` is the same
     whether the model sets the bit or not, so the rule that a
     frozen bin sets no dirty bit goes unchecked.
-22  Lane 0 streams and a ``FREEZE`` write waits. Lane 1 is       low      The interface, section Context-group freeze, now gives both  ECO bench: a first bin on a bound
-    bound, and its first bin is accepted in cycle t. If lane 0            outcomes, says that either can occur for a first bin offered lane while a ``FREEZE`` write waits
-    still streams in t, lane 1 is streaming at t+1, its                   before the response, and says that every access after a      on another lane's candidate, priced
-    candidate takes the old value and the write waits for it              waiting write waits with it.                                 with the old value, and a ``STATUS``
-    too. If lane 0 became done by t, the write takes effect in t                                                                       read behind the write (to be added)
+22  Lane 0 streams and a ``FREEZE`` write waits. Lane 1 is       low      The interface, section Context-group freeze, now gives both  not tested: every ``FREEZE`` write in
+    bound, and its first bin is accepted in cycle t. If lane 0            outcomes, says that either can occur for a first bin offered the bench is followed by ``sync``, so
+    still streams in t, lane 1 is streaming at t+1, its                   before the response, and says that every access after a      no first bin is offered while it
+    candidate takes the old value and the write waits for it              waiting write waits with it.                                 waits (``doc/verification.rst``, Known
+    too. If lane 0 became done by t, the write takes effect in t                                                                       weaknesses)
     and the bin reads the new value in its stage 1 at t+1. The
     interface gave neither outcome, and it said that a
     ``FREEZE`` read does not wait, while a read issued after the
