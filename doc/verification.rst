@@ -209,9 +209,12 @@ out and lists the broken variants that each must fail.
 Known weaknesses
 ----------------
 
-* The freeze ECO's function is checked only on its patched RTL so far, and
-  its tests have had no coverage or mutant run. The netlist change on the
-  routed database is not built yet.
+* The freeze ECO's sign-off runs the patched bench on the patched RTL, its
+  coverage and mutants, and the bench on the ECO's final netlist
+  (``eco-r5``). Two of its mutants survive, both extra regfile reads that the
+  ports do not show: the copy read enable of lane 7 stuck at 1, as in the
+  base, and the ECO's ``read_request`` of lane 5 stuck at 1. The bench may
+  not reach inside the design, so it cannot count the reads.
 * A first bin offered while a ``FREEZE`` write waits can take either value,
   and no run offers one, so that race is not tested.
 * The ``FREEZE`` writes that a reset cuts off rely on 300-bin candidates

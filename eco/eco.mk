@@ -30,8 +30,10 @@ eco-apply:
 	  env ECO_SRC=$(abspath $(ECO_SRC)) ECO_FROM=$(ECO_FROM) eco/apply.sh
 
 # Synthesis of the patched RTL, with the base's settings
+# It reads only the copy's RTL, so a change elsewhere in the copy, such as
+# in doc/, leaves it and the later stages as they are.
 eco-synth: eco-apply eco-base
-	@flow/scripts/stage.sh eco-synth $(ECO_STAMPS) $(ECO_STAMPS)/eco-apply.sha eco/config.mk flow/config.mk \
+	@flow/scripts/stage.sh eco-synth $(ECO_STAMPS) $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) eco/config.mk flow/config.mk \
 	  eco/rename_registers.py $(BASE_RESULTS)/1_2_yosys.v $(SDC_FILES) "$(DONT_USE)" -- \
 	  $(MAKE) --no-print-directory eco-synth-stage
 	@grep -E "Chip area|cells$$" $(ECO_BUILD)/reports/asap7/porphyry/base/synth_stat.txt | tail -3

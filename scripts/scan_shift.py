@@ -37,6 +37,10 @@ def read_chains(path):
     return chains
 
 
+# Scan flops of every drive strength: the freeze ECO gives its FREEZE flops x4
+SCAN_FLOP = re.compile(r"SDFHx\d+_")
+
+
 def verilog_name(name):
     plain = name.replace("\\", "")
     if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", plain):
@@ -45,7 +49,7 @@ def verilog_name(name):
 
 
 def instance_block(netlist, name):
-    pattern = r"^ SDFHx1_ASAP7_75t_L " + re.escape(verilog_name(name)) + r" ?\(.*?\);"
+    pattern = r"^ SDFHx\d+_ASAP7_75t_[A-Z]+ " + re.escape(verilog_name(name)) + r" ?\(.*?\);"
     match = re.search(pattern, netlist, re.M | re.S)
     if not match:
         fail(f"instance {name} not found in the netlist")
@@ -72,7 +76,7 @@ def read_netlist(netlist):
         for pin in ("Y", "QN"):
             if pin in pins:
                 drivers[pins[pin]] = (master, plain(name), pins)
-        if master.startswith("SDFHx1_"):
+        if SCAN_FLOP.match(master):
             scan_inputs[plain(name)] = pins.get("SI", "")
     for target, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", netlist, re.M):
         drivers[plain(target)] = ("assign", "", {"A": plain(source)})
@@ -88,7 +92,7 @@ def trace(drivers, net):
         if net not in drivers:
             return f"undriven net {net}", inversions
         master, name, pins = drivers[net]
-        if master.startswith("SDFHx1_"):
+        if SCAN_FLOP.match(master):
             return name, inversions
         if master == "assign" or re.match(r"(BUF|HB\d)", master):
             net = pins["A"]
