@@ -24,3 +24,5 @@ eco-r2,c7dd7b0,freeze ECO on signoff-r5 (stopped in routing),8,not read,not read
 release-r1,8a51d42,release bars on the base (SIGNOFF PASS),8,52783,28.2,0,11.5,0,0,23781,55.8,release-r1.rst
 eco-r3,988310d and 4230304,freeze ECO on signoff-r5 (first round and repair round; stopped),8,not read,not read,not read,not read,not run,22,23781,not read,eco-r3.rst
 eco-r4,4230304 and 151fcae,sign-off of the ECO first routing round (SIGNOFF FAIL: design; routing; slack; electrical; record),8,not read,-1.8,-3.8,15.0,not run,3,23781,55.9,eco-r4.rst
+signoff-r6,a0e9565,base in make signoff of both revisions (SIGNOFF PASS),8,52783,28.2,0,11.5,0,0,23781,55.8,signoff-r6.rst
+eco-r5,a0e9565,freeze ECO rebuilt on the base by make signoff (SIGNOFF PASS),8,52924,0.3,0,15.0,0,0,23781,55.9,eco-r5.rst
