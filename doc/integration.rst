@@ -28,8 +28,10 @@ with DECERR.
 Hand-off files
 --------------
 
-``make views`` builds the base through GDS and writes the hand-off files to
-``build/porphyry/views/``. The Liberty and SPEF of each corner are written by
+``make views`` builds both revisions through GDS and writes the hand-off
+files of the base to ``build/porphyry/views/`` (``make base-views``) and
+those of the freeze ECO to ``build/porphyry-eco/views/``
+(``make eco-views``). The Liberty and SPEF of each corner are written by
 ``flow/scripts/views.tcl`` in a separate OpenROAD session.
 
 =================================== ==============================================================
@@ -56,8 +58,10 @@ The scan chain order is not copied with the views. The flow writes it to
 
 For the ECO revision, ``make eco-gds`` builds the final database in
 ``build/porphyry-eco/`` from the base's routed database, and ``make eco-views``
-writes the same views to ``build/porphyry-eco/views/``. The ECO's chain order
-is in ``build/porphyry-eco/results/asap7/porphyry/base/scan_chains.txt``.
+writes the same files to ``build/porphyry-eco/views/`` (run ``eco-r5``). The
+ECO keeps the base's outline, pins and LEF abstract; its GDS, netlist,
+Liberty and SPEF are its own. The ECO's chain order is in
+``build/porphyry-eco/results/asap7/porphyry/base/scan_chains.txt``.
 
 Note the following before you use the views:
 
@@ -250,7 +254,23 @@ driven straight by the last flop of its chain.
 
 The ECO splices each new flop into a chain right after the nearest chained
 flop on the same clock leaf. Each added flop lengthens its chain by one stage
-and flips its polarity. Take the ECO's lengths from the ECO's chain file.
+and flips its polarity. In run ``eco-r5`` the ECO's chains have these
+lengths, all on ``core_clk`` but chain 7, and the scan shift simulation
+passed each of them:
+
+===== ====== ==============
+Chain Stages Polarity
+===== ====== ==============
+0     902    true
+1     902    true
+2     903    inverted
+3     902    true
+4     908    true
+5     904    true
+6     903    inverted
+7     131    inverted
+total 6,455
+===== ====== ==============
 
 Registers
 ---------
@@ -326,17 +346,18 @@ project's own behavioural models.
 ============ ==================================== ==================================================
 Revision     Figures from                         State
 ============ ==================================== ==================================================
-base         run ``signoff-r5``, built from a     ``SIGNOFF PASS``: setup at SS +28.2 ps, hold at
-             clean checkout (``route-n8-r5``)     FF +14.8 ps (functional) and +11.5 ps (shift),
-                                                  static drop 1.57% at SS fed at the bumps below.
+base         run ``signoff-r6`` (repeats          ``SIGNOFF PASS``: setup at SS +28.2 ps, hold at
+             ``signoff-r5``, built from a clean   FF +14.8 ps (functional) and +11.5 ps (shift),
+             checkout; ``route-n8-r5``)           static drop 1.57% at SS fed at the bumps below.
                                                   Utilization (55.8%) and macro power on the
                                                   all-distinct stream are listed misses.
-freeze ECO   run ``eco-dev-r2``, on the edited    Not signed off. The change is proved equal to
-             database before routing              its RTL and passes its tests; its routing round
-                                                  has not ended clean on the routed base
-                                                  (``eco-r2``, ``eco-r3``), so it has no GDS,
-                                                  views or timing figures.
+freeze ECO   run ``eco-r5``, built by the same    ``SIGNOFF PASS``: setup at SS +0.3 ps, hold at
+             ``make signoff`` from the base's     FF +15.0 ps in both modes, static drop 1.57% at
+             routed database                      SS; 141 cells added, none moved, the base's
+                                                  ports, pins, outline, clock tree and top straps
+                                                  unchanged. Utilization (55.9%) is a listed miss;
+                                                  macro power was not run on the ECO.
 ============ ==================================== ==================================================
 
-The base's figures, and the ECO's once it is built, are given in the project
-README, section Targets and results, and in the run records named there.
+The figures of both revisions are given in the project README, section
+Targets and results, and in the run records named there.

@@ -99,16 +99,16 @@ Restores ignore ``lane``, and COMMIT and SAVE_ENTRY ignore ``mask``.
 reset, and is low from the cycle after an acceptance until the command has
 completed or been dropped.
 
-=========================================== =================================================
-Command                                     Outcome
-=========================================== =================================================
-level above 5                               dropped, ``ERROR.bad_command`` set
-restore with an empty mask                  dropped, ``ERROR.bad_command`` set
-restore with a mask bit at or above ``N``   dropped, ``ERROR.bad_command`` set (only below 8 lanes)
-COMMIT or SAVE_ENTRY, ``lane`` at or above N dropped, ``ERROR.bad_command`` set (only below 8 lanes)
-COMMIT or SAVE_ENTRY naming an idle lane    dropped, ``ERROR.idle_lane`` set
-any command naming a streaming lane         waits until that lane is done
-=========================================== =================================================
+============================================= =================================================
+Command                                       Outcome
+============================================= =================================================
+level above 5                                 dropped, ``ERROR.bad_command`` set
+restore with an empty mask                    dropped, ``ERROR.bad_command`` set
+restore with a mask bit at or above ``N``     dropped, ``ERROR.bad_command`` set (only below 8 lanes)
+COMMIT or SAVE_ENTRY, ``lane`` at or above N  dropped, ``ERROR.bad_command`` set (only below 8 lanes)
+COMMIT or SAVE_ENTRY naming an idle lane      dropped, ``ERROR.idle_lane`` set
+any command naming a streaming lane           waits until that lane is done
+============================================= =================================================
 
 Registers
 ---------

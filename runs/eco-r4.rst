@@ -92,16 +92,16 @@ Sizing
 In the OpenSTA session, with the SS parasitics of the sign-off above, these
 ten cells were resized and nothing else changed:
 
-==================================== ============ ============
-Cell                                 From         To
-==================================== ============ ============
-``freeze_group[0..3]``,              SDFHx1       SDFHx4
+========================================== ============ ============
+Cell                                       From         To
+========================================== ============ ============
+``freeze_group[0..3]``,                    SDFHx1       SDFHx4
 ``freeze_enable`` (flops)
-enable inverter                      INVx1        INVx4
-request inverter                     INVx1        INVx3
-address decode, first gate           AND5x1       AND5x2
-``freeze_word``, ``freeze_write_word`` AND3x1     AND3x2
-==================================== ============ ============
+enable inverter                            INVx1        INVx4
+request inverter                           INVx1        INVx3
+address decode, first gate                 AND5x1       AND5x2
+``freeze_word``, ``freeze_write_word``     AND3x1       AND3x2
+========================================== ============ ============
 
 ::
 

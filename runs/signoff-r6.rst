@@ -1,5 +1,5 @@
 signoff-r6: the base in the make signoff of both revisions, SIGNOFF PASS again
-=============================================================================
+==============================================================================
 
 This is the base's part of the ``make signoff RECORD=1`` at commit
 ``a0e9565`` whose ECO part is ``eco-r5``. It ran in the checkout of

@@ -20,63 +20,75 @@ cells in light blue, flops dark blue and clock cells orange.
 
 ## Status
 
-| Revision | Sign-off | Run | Commit of the figures |
+Both revisions are signed off. One `make signoff RECORD=1` at commit
+`a0e9565` rebuilt the base from its closure stage on and the freeze ECO from
+the base's routed database, and signed off both (runs `signoff-r6` and
+`eco-r5`); the base's stages up to routing were kept from its clean
+rebuild at commit `8a51d42` (`signoff-r5`), whose inputs they share.
+
+| Revision | Sign-off | Release bars | Run | Commit of the figures |
+|---|---|---|---|---|
+| Base | **SIGNOFF PASS**, 28 checks passed | see `doc/release_notes.rst` | `signoff-r6` (repeats `signoff-r5` figure for figure) | `a0e9565` (base stages from `8a51d42`) |
+| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | see `doc/release_notes.rst` | `eco-r5` | `a0e9565` |
+
+In both, the own checks' targets miss the utilization and the base's macro
+power misses on the all-distinct stream; both misses are listed in
+`signoff/pending`, so `make signoff` ends with an error after both sign-offs
+pass. `doc/release_notes.rst` lists every open item.
+
+![Freeze ECO, new cells marked](runs/eco-r5.png)
+
+The second picture shows the freeze ECO's final layout (`make eco-picture`,
+run `eco-r5`) with its 141 new cells as magenta squares: the register
+block's cells below the store band, one decode cell at the north edge, and
+each lane's compare, flags and gates beside its regfile.
+
+## Targets and results
+
+Timing, power, drop and the routing, DRC and LVS results are sign-off's.
+Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 8 ps hold
+uncertainty, with parasitics extracted from the routed layout. Power and
+drop are at SS on the workload, fed at the bump points of
+`signoff/porphyry_feed.toml`. Figures that rest on the macros'
+typical-only views are estimates. The run table is `runs/runs.csv`, and
+each run has a record beside it. The base's figures of `signoff-r6` are
+byte for byte those of `signoff-r5` (`runs/signoff.csv`); the ECO's are in
+`runs/signoff_eco.csv`.
+
+| Target | Specification | Base (`signoff-r6`) | Freeze ECO (`eco-r5`) |
 |---|---|---|---|
-| Base | **SIGNOFF PASS**, 28 checks passed | `signoff-r5` (repeats `signoff-r4`) | one `make signoff` from a clean checkout of `8a51d42` |
-| Freeze ECO | **not signed off**: its routing round leaves 22 router markers, 19 between the base's untouched clock trunks and supply rails and 3 between a routed net and a clock leaf | `eco-r2`, `eco-r3`, `eco-dev-r2` | `c7dd7b0`, `988310d`, `4230304` |
+| Bin throughput | 1 bin per lane per cycle | 1.000 on every lane | 1.000 on every lane |
+| core_clk setup | 1.0 GHz at SS | +28.2 ps (SS), +170.4 (TT), +234.1 (FF) | +0.3 ps (SS), +170.6 (TT), +234.0 (FF) |
+| Hold, functional mode | clean at every corner | +39.2 ps (SS), +26.3 (TT), +14.8 (FF) | +39.3 ps (SS), +25.1 (TT), +15.0 (FF) |
+| Hold, shift mode | clean at every corner | +39.8 ps (SS), +22.6 (TT), +11.5 (FF) | +39.5 ps (SS), +25.1 (TT), +15.0 (FF) |
+| Slew, capacitance, fanout | Liberty and SDC limits | clean | clean |
+| Port buffers | every port | clean | clean |
+| Routing | clean | 0 router markers | clean in sign-off; 19 router markers of the clock's non-default spacing on the base's untouched trunks |
+| DRC, LVS, equivalence | clean | clean (DRC beyond the kit's stock markers: 0) | clean; equivalent to the resynthesized patched RTL |
+| Frozen base | ports, pins, outline, clock tree, placement, M8 and M9 | | unchanged; 21 new flops on existing clock leaves |
+| Cells added, moved | at most 150, at most 400 | | 141 (21 flops), 0 |
+| Port-register skew | 50 ps core_clk, 100 ps axi_clk | 17.6 ps core_clk at SS | 17.4 ps core_clk at SS |
+| core_clk to axi_clk skew | within 30 ps at SS | +6.5 ps (`check-clock-skew`) | not run on the ECO; its clock tree is the base's |
+| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.57% at SS; 1.37% and 1.46% at TT | VDD 1.42%, VSS 1.57% at SS |
+| Power | | 26.46 mW on the workload at SS, 11.25 mW of it in macros, 3.41 mW leakage; 28.92 mW at TT (estimates) | 26.50 mW at SS (estimate) |
+| Outline | 1.4:1, 56% utilization, fixed at RTL freeze | core 182.358 x 130.410 um, die 184.518 x 132.570 um (24,461.6 um2) | the same |
+| Utilization of the layout | 56% to 65% | 55.8%: below, see `signoff/pending` | 55.9%: below |
+| Instances | about 50,000 | 52,783 with taps and macros, without 64,296 fill and decap cells | 52,924 |
+| Macros | 16 to 20 | 20 (8 lanes) | 20 |
+| SLVT share | at most 32% | 12.8% | 12.7% |
+| Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | not run on the ECO |
+| Macro power, all-distinct stream | same | 6.12 mW a regfile at best (estimate): missed | not run on the ECO |
+| Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | the same |
+| Wire | | 353,065 um, 551,335 vias | 357,642 um, 554,886 vias |
+| Scan chains | flushed in simulation | 8 chains, longest 901 | 8 chains, longest 908 (with the check of commit `28c4e9e`) |
+| Bench coverage | 90% of lines and branches | pass | 98.5% lines, 98.1% branches |
+| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | 29 of 30, 19 of 20 killed |
 
-The base also passes the release bars: `signoff run --release` gave SIGNOFF
-PASS with 29 checks and its figures compared with `runs/signoff.csv`
-(`release-r1`). Release 1.0 of the freeze ECO has not been run.
-`doc/release_notes.rst` lists what is open.
-
-## Targets and results of the base
-
-Timing, power, drop and the routing, DRC and LVS results are sign-off's, from
-run `signoff-r5`, which rebuilt the base from a clean checkout of commit
-`8a51d42` with one `make signoff` and repeated `signoff-r4` figure for figure. Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup
-and 8 ps hold uncertainty, with parasitics extracted from the routed layout.
-Power and drop are at SS on the workload, fed at the bump points of
-`signoff/porphyry_feed.toml`. Figures that rest on the macros' typical-only
-views are estimates. The run table is `runs/runs.csv`, and each run has a
-record beside it.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Bin throughput | 1 bin per lane per cycle | 1.000 on every lane (`bench_lane_bins_per_cycle`) | `signoff-r5` |
-| core_clk setup | 1.0 GHz at SS | WNS +28.2 ps (SS), +170.4 ps (TT), +234.1 ps (FF) | `signoff-r5` |
-| Hold, functional mode | clean at every corner | +39.2 ps (SS), +26.3 ps (TT), +14.8 ps (FF) | `signoff-r5` |
-| Hold, shift mode | clean at every corner | +39.8 ps (SS), +22.6 ps (TT), +11.5 ps (FF) | `signoff-r5` |
-| Slew, capacitance, fanout | Liberty and SDC limits | clean | `signoff-r5` |
-| Port buffers | every port | clean | `signoff-r5` |
-| Routing | clean | 0 router markers | `signoff-r5` |
-| DRC, LVS, equivalence | clean | clean (DRC beyond the kit's stock markers: 0) | `signoff-r5` |
-| Port-register skew | 50 ps core_clk, 100 ps axi_clk | 17.6 ps core_clk at SS | `signoff-r5` |
-| Clock skew | | 37.4 ps | `signoff-r5` |
-| core_clk to axi_clk skew | within 30 ps at SS | +6.5 ps | `signoff-r5` (`check-clock-skew`) |
-| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.57% at SS; 1.37% and 1.46% at TT; bumps at 50 um (estimates) | `signoff-r5` |
-| Power | | 26.46 mW on the workload at SS, 11.25 mW of it in macros, 3.41 mW leakage; 28.92 mW at TT (estimates) | `signoff-r5` |
-| Outline | 1.4:1, 56% utilization, fixed at RTL freeze | frozen: core 182.358 x 130.410 um, die 184.518 x 132.570 um (24,461.6 um2) | `freeze` |
-| Utilization of the layout | 56% to 65% | 55.8%: below, see `signoff/pending` | `signoff-r5` |
-| Instances | about 50,000 | 52,783 with taps and macros, without 64,296 fill and decap cells | `signoff-r5` (`make targets`) |
-| Macros | 16 to 20 | 20 (8 lanes) | `lane-count` |
-| SLVT share | at most 32% | 12.8% | `signoff-r5` (`make targets`) |
-| Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | `signoff-r5` (`make macro-power`) |
-| Macro power, all-distinct stream | same | 6.12 mW a regfile at best (estimate): missed | `macro-power` |
-| Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | `route-n8-r5` |
-| Wire | | 353,065 um, 551,335 vias | `signoff-r5` |
-| Bench coverage | 90% of lines and branches | pass | `signoff-r5` |
-| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | `signoff-r5` |
-
-## Targets of the freeze ECO
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Cells added | at most 150 | 141 (21 flops) | `eco-dev-r2` |
-| Cells moved | at most 400 | 0 | `eco-dev-r2` |
-| Equivalence with the patched RTL, gate-level simulation, patched bench, frozen base | pass | pass, on the edited database before routing | `eco-dev-r2` |
-| Routing of the changed nets | clean | 22 router markers after the first round (`eco-r2`), still 22 after a repair round (`eco-r3`): missed | `eco-r2`, `eco-r3` |
-| Timing, power, DRC, LVS of the routed ECO | as the base | not run | |
+The ECO's setup margin at SS is +0.3 ps, on its lanes-active decode through
+the base's inverter `_45760_` and the new `eco_5` (OR4x1) into the base's
+`u_context_init` decode (`runs/eco-r5.rst`). It passes, but it is the
+thinnest margin of either revision; a stronger first gate there was not made
+in this release.
 
 ## What is closed and what is open
 
@@ -85,28 +97,28 @@ vectors, the two Murphi models, the RTL of every unit at 8 lanes, the
 self-checking testbench (12 runs), the constraints of both modes, and the
 flow from synthesis to GDS and hand-off views on the designed floorplan, with
 scan chains stitched, the crossing skew matched, a closure stage on the
-routed database and a power grid fed at bumps. The base passes sign-off
-from one `make signoff` on a clean checkout (`signoff-r5`): setup and hold in
-both modes at every corner, slew, routing, DRC, LVS, equivalence, gate-level
-simulation and IR drop. Of the own checks, scan shift, four-state
-simulation, crossing skew, the SLVT share and the instance count pass; the
-two misses below fail theirs, so `make signoff` ends with an error after
-the sign-off passes. The ten worst paths of each mode and corner are in
+routed database and a power grid fed at bumps. Both revisions pass sign-off
+from one `make signoff`: setup and hold in both modes at every corner,
+slew, routing, DRC, LVS, equivalence, gate-level simulation and IR drop;
+the ECO also passes its frozen-base check and its size goals. Both have
+their hand-off views built by `make views`. Of the own checks, scan shift,
+four-state simulation, crossing skew, the SLVT share and the instance count
+pass. The ten worst paths of each mode and corner of the base are in
 `runs/signoff-r5.rst`.
 
 Open:
 
-- Utilization is 55.8% of the core, 0.2 points under the 56% that the
-  frozen outline was computed for (`signoff/pending`).
+- Utilization is 55.8% of the core in the base and 55.9% in the ECO, under
+  the 56% that the frozen outline was computed for (`signoff/pending`).
 - The all-distinct context stream misses the macro power budget: 6.12 mW a
   regfile at best against 3.0 mW, which the Liberty's 1.345 pJ per clock
   edge makes unreachable (`signoff/pending`, `runs/macro-power.rst`).
-- The freeze ECO is proved equal to its RTL and passes its tests on the
-  edited database, but its routing round has not ended clean on the routed
-  base, so it has no GDS, views or sign-off, and no release. Of the 22
-  router markers, 19 lie between the base's clock trunks, which the round
-  does not route, and the supply rails, and 3 between `net8677` and a clock
-  leaf; routing `net8677` again did not mend them (`runs/eco-r3.rst`).
+- The ECO's SS setup margin is +0.3 ps (above).
+- In `eco-r5` the scan shift check failed the ECO's chain 4 because it took
+  only SDFHx1 for a scan flop; fixed in `28c4e9e` and passed on that run's
+  netlist, but not yet inside a whole `make signoff`.
+- The ECO's record was written for the first time in `eco-r5`, so its
+  record check compared nothing there.
 
 Known weaknesses of the verification are listed in `doc/verification.rst`.
 
@@ -119,10 +131,12 @@ Known weaknesses of the verification are listed in `doc/verification.rst`.
 | `make model` | the Murphi models (installs Debian's `rumur`) |
 | `make cases` | regenerates the vectors in `tests/cases/` and the cost table ROM |
 | `make place` | synthesis, floorplan and global placement into `build/porphyry/` |
-| `make cts`, `make grt`, `make route`, `make gds`, `make views` | the later stages, each from the saved database of the one before |
-| `make signoff` | rebuilds the base to GDS and views and runs `signoff` on every check, the typical-corner power, the own checks and the worst paths; beside it, builds the freeze ECO on the base's routed database and signs it off; with `RECORD=1` both runs are recorded and `runs/signoff.csv` is written anew |
+| `make cts`, `make grt`, `make route`, `make gds` | the later stages, each from the saved database of the one before |
+| `make views` | the hand-off views of both revisions: the base's (`make base-views`) and the freeze ECO's (`make eco-views`) |
+| `make signoff` | rebuilds the base to GDS and views and runs `signoff` on every check, the typical-corner power, the own checks and the worst paths; beside it, builds the freeze ECO on the base's routed database and signs it off; with `RECORD=1` both runs are recorded, and `runs/signoff.csv` and `runs/signoff_eco.csv` are written anew |
 | `make closure` | the repair stage on the routed database (threshold-voltage swaps, and buffering with a routing round only where swaps do not suffice) |
-| `make eco-gds`, `make eco-views`, `make eco-signoff` | the freeze ECO: patched RTL, resynthesis, netlist change on the routed base, routing round, GDS, views and its own sign-off (`signoff/porphyry_eco.toml`) |
+| `make eco-gds`, `make eco-views`, `make eco-signoff` | the freeze ECO: patched RTL, resynthesis, netlist change on the routed base, routing round, GDS, views and its own sign-off (`signoff/porphyry_eco.toml`), then its scan shift and targets |
+| `make eco-picture` | the ECO's final layout with its new cells marked |
 | `make power-typical`, `make worst-paths` | power and drop at TT beside sign-off's SS; the ten worst setup and hold paths of each mode and corner |
 | `make release` | `signoff run --release` on both revisions |
 | `make own-checks` | the project's own checks: scan shift, four-state simulation, targets, macro power, crossing skew |
