@@ -6,13 +6,16 @@ Release 1.0
 
 Release 1.0 is the block ``porphyry`` in two revisions, built by
 ``make signoff`` from one checkout of this repository: the base, and the
-freeze ECO made on the base's routed database.
+freeze ECO made on the base's routed database. It describes commit
+``a0e9565``, at which one ``make signoff RECORD=1`` built and signed off
+both revisions (runs ``signoff-r6`` and ``eco-r5``); the base's stages from
+synthesis to routing in that build were those of the clean rebuild at commit
+``8a51d42`` (``signoff-r5``), whose inputs are unchanged.
 
-State of this release: the base passes the release bars, and the freeze ECO
-is not signed off, so release 1.0 of both revisions is not complete.
-``signoff run --release`` on the base of ``signoff-r5`` gave
-``SIGNOFF PASS porphyry: 29 passed`` (``runs/release-r1.rst``); it has not
-been run on the ECO.
+Both revisions pass the release bars. ``signoff run --release`` on each
+(``make release``) gave ``SIGNOFF PASS porphyry: 29 passed`` and
+``SIGNOFF PASS porphyry_eco: 29 passed``, each comparing its 17 recorded
+figures (``runs/release-r2.rst``).
 
 Revisions
 ~~~~~~~~~
@@ -20,34 +23,47 @@ Revisions
 ============ ================================ =================================================
 Revision     Content                          Sign-off
 ============ ================================ =================================================
-base         the block as specified           ``SIGNOFF PASS`` in run ``signoff-r5``: one
-                                              ``make signoff`` from a clean checkout of
-                                              commit ``8a51d42``
-freeze ECO   the base with the ``FREEZE``     not signed off: the change is proved equal to
-             register at 0x020 and the lane   its RTL on the edited database (``eco-dev-r2``),
-             gating (``eco/rtl.patch``)       and its routing round has not ended clean on
-                                              the routed base (``eco-r2``, ``eco-r3``)
+base         the block as specified           ``SIGNOFF PASS``, 28 checks, in run
+                                              ``signoff-r6`` (figures byte for byte those of
+                                              ``signoff-r5``)
+freeze ECO   the base with the ``FREEZE``     ``SIGNOFF PASS``, 28 checks, in run ``eco-r5``:
+             register at 0x020 and the lane   141 cells added and none moved on the routed
+             gating (``eco/rtl.patch``)       base, equivalent to the resynthesized patched
+                                              RTL, the base's ports, pins, outline, clock tree
+                                              and top straps unchanged
 ============ ================================ =================================================
 
 The hand-off views of each revision (GDS, LEF, Liberty and SPEF for SS, TT
-and FF, netlist, SDC by mode) are built by ``make views`` and
-``make eco-views``, and ``doc/integration.rst`` describes them.
+and FF, netlist, SDC by mode) are built by ``make views``, and
+``doc/integration.rst`` describes them.
 
 Open items
 ~~~~~~~~~~
 
 Each item is listed in ``signoff/pending`` or in the run record named.
 
-1. Utilization: 55.8% of the core in the final layout, 0.2 points under the
-   56% for which the frozen outline was computed (``signoff/pending``).
+1. Utilization: 55.8% of the core in the base and 55.9% in the ECO, under
+   the 56% for which the frozen outline was computed (``signoff/pending``).
+   The own targets check fails on it in both revisions.
 2. Macro power on the all-distinct context stream: 6.12 mW a regfile at best
    against 3.0 mW, an estimate on the typical-only macro views
-   (``signoff/pending``, ``runs/macro-power.rst``).
-3. The freeze ECO has no clean routed database, GDS, views or sign-off
-   (``runs/eco-r2.rst``, ``runs/eco-r3.rst``).
-4. The release bars (``signoff run --release``) have not been run on the
-   freeze ECO.
-5. Every figure of timing at SS and FF, power and IR drop that involves the
+   (``signoff/pending``, ``runs/macro-power.rst``). The macro power check was
+   not run on the ECO.
+3. The ECO's setup slack at SS is +0.3 ps, on its lanes-active decode into
+   the base's ``u_context_init`` decode (``runs/eco-r5.rst``): signed off,
+   but the thinnest margin of either revision.
+4. The scan shift check of ``eco-r5`` failed the ECO's chain 4 because the
+   check did not take the ECO's SDFHx4 flops for scan flops; commit
+   ``28c4e9e`` fixes the check, which then passed on that run's netlist, but
+   it has not run inside a whole ``make signoff`` since.
+5. The ECO's sign-off reports ``lock`` as not applicable, because it runs in
+   the patched copy, beside which there is no lock; it includes the same
+   locked limits, and the base's sign-off in the same command compared the
+   lock.
+6. The core_clk to axi_clk skew check and the macro power check ran on the
+   base only; the ECO keeps the base's clock tree.
+7. Every figure of timing at SS and FF, power and IR drop that involves the
    macros rests on their single typical Liberty view and is an estimate.
-6. The verification's known weaknesses, among them three surviving mutants,
-   are listed in ``doc/verification.rst``.
+8. The verification's known weaknesses, among them the surviving mutants of
+   each revision and the untested first bin offered while a ``FREEZE`` write
+   waits, are listed in ``doc/verification.rst``.

@@ -28,10 +28,12 @@ rebuild at commit `8a51d42` (`signoff-r5`), whose inputs they share.
 
 | Revision | Sign-off | Release bars | Run | Commit of the figures |
 |---|---|---|---|---|
-| Base | **SIGNOFF PASS**, 28 checks passed | see `doc/release_notes.rst` | `signoff-r6` (repeats `signoff-r5` figure for figure) | `a0e9565` (base stages from `8a51d42`) |
-| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | see `doc/release_notes.rst` | `eco-r5` | `a0e9565` |
+| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r2`) | `signoff-r6` (repeats `signoff-r5` figure for figure) | `a0e9565` (base stages from `8a51d42`) |
+| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r2`) | `eco-r5` | `a0e9565` |
 
-In both, the own checks' targets miss the utilization and the base's macro
+Release 1.0 of both revisions is this state: `signoff run --release` passed
+on each, with its figures compared with its record (`runs/release-r2.rst`,
+`doc/release_notes.rst`). In both, the own checks' targets miss the utilization and the base's macro
 power misses on the all-distinct stream; both misses are listed in
 `signoff/pending`, so `make signoff` ends with an error after both sign-offs
 pass. `doc/release_notes.rst` lists every open item.
@@ -117,8 +119,9 @@ Open:
 - In `eco-r5` the scan shift check failed the ECO's chain 4 because it took
   only SDFHx1 for a scan flop; fixed in `28c4e9e` and passed on that run's
   netlist, but not yet inside a whole `make signoff`.
-- The ECO's record was written for the first time in `eco-r5`, so its
-  record check compared nothing there.
+- The ECO's sign-off reports `lock` as not applicable, since it runs in
+  the patched copy; it includes the same locked limits, and the base's
+  sign-off compared the lock.
 
 Known weaknesses of the verification are listed in `doc/verification.rst`.
 
@@ -147,9 +150,9 @@ CI runs `.ci/run`, which installs the Debian packages that it needs and runs
 mutants on 6 threads) beside synthesis, floorplan and global placement, and
 then the floorplan check on a damaged configuration beside `signoff run
 --early` on the placed design. From a clean checkout, with an empty HOME, `.ci/run`
-took 21.5 minutes at commit `8fca27c` and 32 minutes at commit `aa9502a`,
-where global placement alone took 8.6 minutes against 5.3; the 20 minutes
-aimed at are not reached. No
+took 21.5 minutes at commit `8fca27c`, 32 minutes at commit `aa9502a`,
+where global placement alone took 8.6 minutes against 5.3, and 25.5 minutes
+at commit `587f906`; the 20 minutes aimed at are not reached. No
 check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
