@@ -105,8 +105,8 @@ slew, routing, DRC, LVS, equivalence, gate-level simulation and IR drop;
 the ECO also passes its frozen-base check and its size goals. Both have
 their hand-off views built by `make views`. Of the own checks, scan shift,
 four-state simulation, crossing skew, the SLVT share and the instance count
-pass. The ten worst paths of each mode and corner of the base are in
-`runs/signoff-r5.rst`.
+pass. The ten worst paths of each mode and corner are in
+`runs/signoff-r5.rst` for the base and in `runs/eco-r5.rst` for the ECO.
 
 Open:
 
