@@ -151,8 +151,9 @@ mutants on 6 threads) beside synthesis, floorplan and global placement, and
 then the floorplan check on a damaged configuration beside `signoff run
 --early` on the placed design. From a clean checkout, with an empty HOME, `.ci/run`
 took 21.5 minutes at commit `8fca27c`, 32 minutes at commit `aa9502a`,
-where global placement alone took 8.6 minutes against 5.3, and 25.5 minutes
-at commit `587f906`; the 20 minutes aimed at are not reached. No
+where global placement alone took 8.6 minutes against 5.3, 25.5 minutes
+at commit `587f906`, and 23.8 minutes at commit `3d7892f`; the 20 minutes
+aimed at are not reached. No
 check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
