@@ -100,10 +100,16 @@ The worst setup path at SS is the ECO's lanes-active decode: from
 ``u_context_init`` decode, ending at ``even_shift[0]`` with +0.3 ps; the next
 four paths share it (+0.7 to +2.8 ps). In ``eco-r4`` the same cells, resized
 on the old round's wires, gave +20.4 ps: the new round placed and routed
-``eco_5`` differently. This is the thinnest margin of either revision. A
-stronger first gate of that decode (``OR4x2``, or a NAND of the lanes'
-``QN`` that skips the base's inverter) would restore margin; it was not
-made in this release.
+``eco_5`` differently. This is the thinnest margin of either revision.
+
+After the run, an OpenSTA session on this database with sign-off's SS
+parasitics resized ``eco_5`` and ``eco_6`` from OR4x1 to OR4x2: the worst
+setup slack fell from +0.25 ps to -9.46 ps, because the larger inputs load
+the base's inverter ``_45760_``, which drives the path's largest step. A
+stronger gate there does not help; taking the lanes' state from their
+flops' ``QN`` into a NAND of the ECO's own, so that the decode no longer
+loads the base's inverters, is the change that would restore margin. It was
+not made in this release.
 
 The two surviving mutants are those of ``eco-r4`` (numbers 23 and 99), both
 extra regfile reads that the ports do not show.

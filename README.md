@@ -89,7 +89,9 @@ byte for byte those of `signoff-r5` (`runs/signoff.csv`); the ECO's are in
 The ECO's setup margin at SS is +0.3 ps, on its lanes-active decode through
 the base's inverter `_45760_` and the new `eco_5` (OR4x1) into the base's
 `u_context_init` decode (`runs/eco-r5.rst`). It passes, but it is the
-thinnest margin of either revision; a stronger first gate there was not made
+thinnest margin of either revision. An OR4x2 in place of `eco_5` and `eco_6`
+read -9.5 ps on the same wires, since its inputs load the base's inverter
+more; a decode from the lanes' `QN` that skips that inverter was not made
 in this release.
 
 ## What is closed and what is open
