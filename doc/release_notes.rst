@@ -53,7 +53,8 @@ Each item is listed in ``signoff/pending`` or in the run record named.
    the base's ``u_context_init`` decode (``runs/eco-r5.rst``): signed off,
    but the thinnest margin of either revision. A decode from the lanes'
    ``QN`` that no longer loads the base's inverter ``_45760_`` is the
-   change that would restore margin; a stronger OR4 made it worse.
+   change expected to restore margin (not measured); a stronger OR4 made
+   it worse.
 4. The scan shift check of ``eco-r5`` failed the ECO's chain 4 because the
    check did not take the ECO's SDFHx4 flops for scan flops; commit
    ``28c4e9e`` fixes the check, which then passed on that run's netlist, but

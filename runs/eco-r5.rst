@@ -108,8 +108,8 @@ setup slack fell from +0.25 ps to -9.46 ps, because the larger inputs load
 the base's inverter ``_45760_``, which drives the path's largest step. A
 stronger gate there does not help; taking the lanes' state from their
 flops' ``QN`` into a NAND of the ECO's own, so that the decode no longer
-loads the base's inverters, is the change that would restore margin. It was
-not made in this release.
+loads the base's inverters, is the change expected to restore margin; it
+was neither measured nor made in this release.
 
 The two surviving mutants are those of ``eco-r4`` (numbers 23 and 99), both
 extra regfile reads that the ports do not show.
