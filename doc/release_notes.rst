@@ -56,9 +56,11 @@ Each item is listed in ``signoff/pending`` or in the run record named.
    change expected to restore margin (not measured); a stronger OR4 made
    it worse.
 4. The scan shift check of ``eco-r5`` failed the ECO's chain 4 because the
-   check did not take the ECO's SDFHx4 flops for scan flops; commit
-   ``28c4e9e`` fixes the check, which then passed on that run's netlist, but
-   it has not run inside a whole ``make signoff`` since.
+   check did not take the ECO's SDFHx4 flops for scan flops. Commit
+   ``28c4e9e`` fixes the check; the ECO rebuilt by ``make eco-signoff`` at
+   commit ``3d7892f`` passed it and repeated every recorded figure of
+   ``eco-r5`` (``runs/eco-r6.rst``). A whole ``make signoff`` of both
+   revisions has not run since ``a0e9565``.
 5. The ECO's sign-off reports ``lock`` as not applicable, because it runs in
    the patched copy, beside which there is no lock; it includes the same
    locked limits, and the base's sign-off in the same command compared the

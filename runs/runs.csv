@@ -27,3 +27,4 @@ eco-r4,4230304 and 151fcae,sign-off of the ECO first routing round (SIGNOFF FAIL
 signoff-r6,a0e9565,base in make signoff of both revisions (SIGNOFF PASS),8,52783,28.2,0,11.5,0,0,23781,55.8,signoff-r6.rst
 eco-r5,a0e9565,freeze ECO rebuilt on the base by make signoff (SIGNOFF PASS),8,52924,0.3,0,15.0,0,0,23781,55.9,eco-r5.rst
 release-r2,a0e9565,release bars on both revisions (SIGNOFF PASS; SIGNOFF PASS),8,52783 and 52924,28.2 and 0.3,0,11.5 and 15.0,0,0,23781,55.8 and 55.9,release-r2.rst
+eco-r6,3d7892f,freeze ECO rebuilt again with the fixed scan shift check (SIGNOFF PASS; record compared),8,52924,0.3,0,15.0,0,0,23781,55.9,eco-r6.rst

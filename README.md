@@ -82,7 +82,7 @@ byte for byte those of `signoff-r5` (`runs/signoff.csv`); the ECO's are in
 | Macro power, all-distinct stream | same | 6.12 mW a regfile at best (estimate): missed | not run on the ECO |
 | Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | the same |
 | Wire | | 353,065 um, 551,335 vias | 357,642 um, 554,886 vias |
-| Scan chains | flushed in simulation | 8 chains, longest 901 | 8 chains, longest 908 (with the check of commit `28c4e9e`) |
+| Scan chains | flushed in simulation | 8 chains, longest 901 | 8 chains, longest 908 (`eco-r6`, with the check of commit `28c4e9e`) |
 | Bench coverage | 90% of lines and branches | pass | 98.5% lines, 98.1% branches |
 | Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | 29 of 30, 19 of 20 killed |
 
@@ -119,8 +119,11 @@ Open:
   edge makes unreachable (`signoff/pending`, `runs/macro-power.rst`).
 - The ECO's SS setup margin is +0.3 ps (above).
 - In `eco-r5` the scan shift check failed the ECO's chain 4 because it took
-  only SDFHx1 for a scan flop; fixed in `28c4e9e` and passed on that run's
-  netlist, but not yet inside a whole `make signoff`.
+  only SDFHx1 for a scan flop. Fixed in `28c4e9e`; the ECO rebuilt by
+  `make eco-signoff` at `3d7892f` (`eco-r6`) passed it, and repeated every
+  recorded figure of `eco-r5` with SIGNOFF PASS (29 checks, record
+  compared). A whole `make signoff` of both revisions has not run since
+  `a0e9565`.
 - The ECO's sign-off reports `lock` as not applicable, since it runs in
   the patched copy; it includes the same locked limits, and the base's
   sign-off compared the lock.
