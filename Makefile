@@ -38,7 +38,7 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 VIEW_SDC_FILES = $(SDC_FILES) constraints/shift_resets.sdc
 
-.PHONY: synth floorplan floorplan-stage place place-stage check-place check-floorplan check-floorplan-fails clean-flow \
+.PHONY: synth floorplan floorplan-stage place place-built place-stage check-place check-floorplan check-floorplan-fails clean-flow \
         cts cts-stage check-clock-skew check-clock-skew-fails grt grt-stage route route-stage closure closure-stage gds gds-stage \
         views base-views views-stage timing model cases bench mutants early picture ci ci-function ci-layout ci-fails ci-early
 
@@ -59,8 +59,14 @@ floorplan: synth
 floorplan-stage:
 	$(ORFS) do-floorplan
 
-# Global placement, scan stitching, repair and legalization
-place: floorplan
+# Global placement, scan stitching, repair and legalization, then the
+# checks of the placed design, side by side in a stage of their own
+place: place-built
+	@flow/scripts/stage.sh place-checks $(STAMPS) $(STAMPS)/place.sha flow/scripts/check_place.tcl \
+	  scripts/check_floorplan.tcl flow/config.mk flow/outline.mk $(SDC_FILES) -- \
+	  $(MAKE) --no-print-directory -j 3 check-place-func check-place-shift check-floorplan
+
+place-built: floorplan
 	@flow/scripts/stage.sh place $(STAMPS) $(STAMPS)/floorplan.sha flow/keep_eco_nets.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl -- \
 	  $(MAKE) --no-print-directory place-stage
 
@@ -74,20 +80,20 @@ place-stage:
 	cp $(RESULTS)/3_place.odb $(PLACE_DIR)/porphyry.odb
 	cp $(RESULTS)/3_place.sdc $(RESULTS)/scan_chains.txt $(PLACE_DIR)/
 	cp $(REPORTS)/3_* $(PLACE_DIR)/ 2>/dev/null || true
-	$(MAKE) --no-print-directory check-place check-floorplan
 
-# Placed design against its constraints, placement rules and supplies
-check-place:
-	@for mode in func shift; do \
-	  log=$(PLACE_DIR)/check_$$mode.log; \
-	  MODE=$$mode PLACED_ODB=$(PLACE_DIR)/porphyry.odb REPORT_DIR=$(PLACE_DIR) FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) -exit -no_splash -no_init -threads 4 -log $$log flow/scripts/check_place.tcl \
-	    > /dev/null || { grep -E "^(check|FAIL)" $$log; exit 1; }; \
-	  grep -E "^check" $$log; \
-	  if grep -E "WARNING STA-[0-9]+\].*(not found|not allowed)" $$log; then \
-	    echo "FAIL: constraints/$$mode.sdc names something that is not in the design"; exit 1; \
-	  fi; \
-	done
+# Placed design against its constraints, placement rules and supplies, in
+# each mode
+check-place: check-place-func check-place-shift
+
+check-place-%:
+	@log=$(PLACE_DIR)/check_$*.log; \
+	MODE=$* PLACED_ODB=$(PLACE_DIR)/porphyry.odb REPORT_DIR=$(PLACE_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_splash -no_init -threads 4 -log $$log flow/scripts/check_place.tcl \
+	  > /dev/null || { grep -E "^(check|FAIL)" $$log; exit 1; }; \
+	grep -E "^check" $$log; \
+	if grep -E "WARNING STA-[0-9]+\].*(not found|not allowed)" $$log; then \
+	  echo "FAIL: constraints/$*.sdc names something that is not in the design"; exit 1; \
+	fi
 
 # Placed design and flow settings against the floorplan and scan targets
 check-floorplan:
@@ -354,9 +360,11 @@ picture: $(PICTURE)
 	klayout -zz -rd boxes=$(PICTURE_DIR)/boxes.txt -rd png=$(PICTURE_DIR)/porphyry_$(PICTURE).png -r scripts/layout_picture.py
 
 # Continuous integration
-# The function checks run beside synthesis and placement, and the two checks
-# of the placed design run side by side. Sub-makes of the flow run with -j1,
-# since the stock flow's stage targets must not run in parallel.
+# The function checks run beside synthesis and placement. Once the design is
+# placed, its checks in both modes, the floorplan check, the floorplan check
+# on a damaged configuration and the early sign-off run side by side.
+# Sub-makes of the flow run with -j1, since the stock flow's stage targets
+# must not run in parallel.
 ci:
 	python3 model/cost_table.py --check
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
@@ -365,8 +373,8 @@ ci-function:
 	signoff run signoff/porphyry.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 6
 
 ci-layout:
-	$(MAKE) --no-print-directory -j1 place
-	$(MAKE) --no-print-directory -j 2 ci-fails ci-early
+	$(MAKE) --no-print-directory -j1 place-built
+	$(MAKE) --no-print-directory -j 5 place ci-fails ci-early
 
 ci-fails:
 	$(MAKE) --no-print-directory -j1 check-floorplan-fails
