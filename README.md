@@ -153,12 +153,16 @@ Known weaknesses of the verification are listed in `doc/verification.rst`.
 CI runs `.ci/run`, which installs the Debian packages that it needs and runs
 `make ci`. `make ci` runs the function checks (lock, design, bench, coverage,
 mutants on 6 threads) beside synthesis, floorplan and global placement, and
-then the floorplan check on a damaged configuration beside `signoff run
---early` on the placed design. From a clean checkout, with an empty HOME, `.ci/run`
-took 21.5 minutes at commit `8fca27c`, 32 minutes at commit `aa9502a`,
-where global placement alone took 8.6 minutes against 5.3, 25.5 minutes
-at commit `587f906`, and 23.8 minutes at commit `3d7892f`; the 20 minutes
-aimed at are not reached. No
+then, side by side, the checks of the placed design in both modes, the
+floorplan check, the floorplan check on a damaged configuration and
+`signoff run --early` on the placed design. From a clean checkout, with an
+empty HOME, `.ci/run` took 21.5 minutes at commit `8fca27c`, 32 minutes at
+commit `aa9502a`, where global placement alone took 8.6 minutes against 5.3,
+25.5 minutes at commit `587f906`, 23.8 minutes at commit `3d7892f`, and
+20.9 minutes at commit `c0d4a43`, which runs the placed design's checks side
+by side instead of one after another (about 3 minutes saved), with another
+flow run's placement and clock tree beside it on the machine. The 20 minutes
+aimed at are not quite reached. No
 check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
