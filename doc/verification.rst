@@ -222,7 +222,12 @@ Known weaknesses
   let such a write complete, and the run would then fail on a rate or on the
   register's value rather than pass.
 * Mutants that only add regfile or store reads cannot be caught, because the
-  bench sees only the ports.
+  bench sees only the ports. The sign-off tool admits assertions in the RTL
+  and fails a run on a failed assertion, so an assertion beside each
+  regfile's read enable, stating when a bin, a restore or a copy needs the
+  word, would catch them. None was written in this release: it changes the
+  RTL files after the build that was signed off, and Yosys's handling of
+  such an assertion in synthesis was not tried.
 * The model works at the transaction level, so ``STATUS`` is checked only at
   ``sync`` points, and the effect of a core-side access cut off by a core reset
   is not checked.
