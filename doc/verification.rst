@@ -222,12 +222,14 @@ Known weaknesses
   let such a write complete, and the run would then fail on a rate or on the
   register's value rather than pass.
 * Mutants that only add regfile or store reads cannot be caught, because the
-  bench sees only the ports. The sign-off tool admits assertions in the RTL
-  and fails a run on a failed assertion, so an assertion beside each
-  regfile's read enable, stating when a bin, a restore or a copy needs the
-  word, would catch them. None was written in this release: it changes the
-  RTL files after the build that was signed off, and Yosys's handling of
-  such an assertion in synthesis was not tried.
+  bench sees only the ports. An assertion in the RTL does not help either:
+  on a scratch copy with ``assert ($onehot0(lane_copy_read_enable))`` in
+  ``copy_engine``, which the copy read enable of lane 7 stuck at 1 breaks at
+  every copy from another lane, the bench passed and the mutant check
+  (``--only bench,mutants`` at commit ``6380bfd`` plus that line) still
+  listed the mutant as a survivor. The mutants are simulated on Yosys's
+  model of the mutated design (``mutated.v`` in the check's logs), which
+  holds no assertion. The copy was not committed.
 * The model works at the transaction level, so ``STATUS`` is checked only at
   ``sync`` points, and the effect of a core-side access cut off by a core reset
   is not checked.
