@@ -70,6 +70,13 @@ Note the following before you use the views:
   repository path and ``/opt/signoff/sdc.tcl``, which defines
   ``at_mean_arrival``. Read them from the repository root with the sign-off
   tool installed, or replace the two ``source`` lines.
+* Each corner's Liberty model is written in an OpenROAD session of its own,
+  with only that corner's cell libraries loaded. With several corners
+  loaded, the fast model would take the slow corner's clock-to-output and
+  hide hold misses at the top. In the base views of run ``signoff-r7``, the
+  91 clock-to-output arcs at the smallest load span 284 to 603 ps at SS, 212
+  to 444 ps at TT and 170 to 352 ps at FF (``cmt_ready``: 469.7, 334.9 and
+  257.5 ps).
 * The Liberty models cover the ``func`` mode only. They are written without
   the input driving cell, because ``write_timing_model`` would otherwise count
   the clock port's driver into every arc. Shift-mode timing is signed off on

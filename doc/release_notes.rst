@@ -12,6 +12,14 @@ both revisions (runs ``signoff-r6`` and ``eco-r5``); the base's stages from
 synthesis to routing in that build were those of the clean rebuild at commit
 ``8a51d42`` (``signoff-r5``), whose inputs are unchanged.
 
+The build was repeated from nothing at commit ``77ba65b``, whose RTL,
+constraints, flow settings, ECO patches and sign-off configuration are
+those of ``a0e9565``: one ``make signoff RECORD=1`` in a fresh
+clone, with an empty build folder, rebuilt the base from its RTL and the
+ECO from the base's routed database and signed off both (runs
+``signoff-r7`` and ``eco-r7``), and every recorded figure of both
+revisions came out equal.
+
 Both revisions pass the release bars. ``signoff run --release`` on each
 (``make release``) gave ``SIGNOFF PASS porphyry: 29 passed`` and
 ``SIGNOFF PASS porphyry_eco: 29 passed``, each comparing its 17 recorded
@@ -59,8 +67,8 @@ Each item is listed in ``signoff/pending`` or in the run record named.
    check did not take the ECO's SDFHx4 flops for scan flops. Commit
    ``28c4e9e`` fixes the check; the ECO rebuilt by ``make eco-signoff`` at
    commit ``3d7892f`` passed it and repeated every recorded figure of
-   ``eco-r5`` (``runs/eco-r6.rst``). A whole ``make signoff`` of both
-   revisions has not run since ``a0e9565``.
+   ``eco-r5`` (``runs/eco-r6.rst``); the whole ``make signoff`` at
+   ``77ba65b`` passed it too (``runs/eco-r7.rst``).
 5. The ECO's sign-off reports ``lock`` as not applicable, because it runs in
    the patched copy, beside which there is no lock; it includes the same
    locked limits, and the base's sign-off in the same command compared the

@@ -28,3 +28,5 @@ signoff-r6,a0e9565,base in make signoff of both revisions (SIGNOFF PASS),8,52783
 eco-r5,a0e9565,freeze ECO rebuilt on the base by make signoff (SIGNOFF PASS),8,52924,0.3,0,15.0,0,0,23781,55.9,eco-r5.rst
 release-r2,a0e9565,release bars on both revisions (SIGNOFF PASS; SIGNOFF PASS),8,52783 and 52924,28.2 and 0.3,0,11.5 and 15.0,0,0,23781,55.8 and 55.9,release-r2.rst
 eco-r6,3d7892f,freeze ECO rebuilt again with the fixed scan shift check (SIGNOFF PASS; record compared),8,52924,0.3,0,15.0,0,0,23781,55.9,eco-r6.rst
+signoff-r7,77ba65b,base rebuilt from an empty build folder by make signoff of both revisions (SIGNOFF PASS; figures equal),8,52783,28.2,0,11.5,0,0,23781,55.8,signoff-r7.rst
+eco-r7,77ba65b,freeze ECO rebuilt on signoff-r7 in the same make signoff (SIGNOFF PASS; figures equal),8,52924,0.3,0,15.0,0,0,23781,55.9,eco-r7.rst

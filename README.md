@@ -20,20 +20,23 @@ cells in light blue, flops dark blue and clock cells orange.
 
 ## Status
 
-Both revisions are signed off. One `make signoff RECORD=1` at commit
-`a0e9565` rebuilt the base from its closure stage on and the freeze ECO from
-the base's routed database, and signed off both (runs `signoff-r6` and
-`eco-r5`); the base's stages up to routing were kept from its clean
-rebuild at commit `8a51d42` (`signoff-r5`), whose inputs they share.
+Both revisions are signed off. One `make signoff RECORD=1` in a fresh clone
+at commit `77ba65b`, with `build/` an empty folder, rebuilt the base from its
+RTL to GDS and views and the freeze ECO from the base's routed database, and
+signed off both (runs `signoff-r7` and `eco-r7`, 4 h 30 min on 8 threads).
+Every recorded figure came out equal to those of `signoff-r6` and `eco-r5`,
+which one `make signoff` at commit `a0e9565` gave on the base's stages of
+its clean rebuild at `8a51d42` (`signoff-r5`).
 
 | Revision | Sign-off | Release bars | Run | Commit of the figures |
 |---|---|---|---|---|
-| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r2`) | `signoff-r6` (repeats `signoff-r5` figure for figure) | `a0e9565` (base stages from `8a51d42`) |
-| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r2`) | `eco-r5` | `a0e9565` |
+| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r2`, at `a0e9565`) | `signoff-r7` (repeats `signoff-r5` and `signoff-r6` figure for figure) | `77ba65b`, from an empty build folder |
+| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r2`, at `a0e9565`) | `eco-r7` (repeats the recorded figures of `eco-r5` and `eco-r6`) | `77ba65b`, from an empty build folder |
 
 Release 1.0 of both revisions is this state: `signoff run --release` passed
-on each, with its figures compared with its record (`runs/release-r2.rst`,
-`doc/release_notes.rst`). In both, the own checks' targets miss the utilization and the base's macro
+on each at commit `a0e9565`, with its figures compared with its record
+(`runs/release-r2.rst`, `doc/release_notes.rst`); the rebuild at `77ba65b`
+repeated those figures. In both, the own checks' targets miss the utilization and the base's macro
 power misses on the all-distinct stream; both misses are listed in
 `signoff/pending`, so `make signoff` ends with an error after both sign-offs
 pass. `doc/release_notes.rst` lists every open item.
@@ -53,11 +56,12 @@ uncertainty, with parasitics extracted from the routed layout. Power and
 drop are at SS on the workload, fed at the bump points of
 `signoff/porphyry_feed.toml`. Figures that rest on the macros'
 typical-only views are estimates. The run table is `runs/runs.csv`, and
-each run has a record beside it. The base's figures of `signoff-r6` are
-byte for byte those of `signoff-r5` (`runs/signoff.csv`); the ECO's are in
-`runs/signoff_eco.csv`.
+each run has a record beside it. The base's figures are those of
+`signoff-r7`, byte for byte those of `signoff-r5` and `signoff-r6`
+(`runs/signoff.csv`); the ECO's are those of `eco-r7`, equal to those of
+`eco-r5` (`runs/signoff_eco.csv`).
 
-| Target | Specification | Base (`signoff-r6`) | Freeze ECO (`eco-r5`) |
+| Target | Specification | Base (`signoff-r7`) | Freeze ECO (`eco-r7`) |
 |---|---|---|---|
 | Bin throughput | 1 bin per lane per cycle | 1.000 on every lane | 1.000 on every lane |
 | core_clk setup | 1.0 GHz at SS | +28.2 ps (SS), +170.4 (TT), +234.1 (FF) | +0.3 ps (SS), +170.6 (TT), +234.0 (FF) |
@@ -82,9 +86,9 @@ byte for byte those of `signoff-r5` (`runs/signoff.csv`); the ECO's are in
 | Macro power, all-distinct stream | same | 6.12 mW a regfile at best (estimate): missed | not run on the ECO |
 | Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | the same |
 | Wire | | 353,065 um, 551,335 vias | 357,642 um, 554,886 vias |
-| Scan chains | flushed in simulation | 8 chains, longest 901 | 8 chains, longest 908 (`eco-r6`, with the check of commit `28c4e9e`) |
+| Scan chains | flushed in simulation | 8 chains, longest 901 | 8 chains, longest 908 |
 | Bench coverage | 90% of lines and branches | pass | 98.5% lines, 98.1% branches |
-| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | 29 of 30, 19 of 20 killed |
+| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | 29 of 30, 18 of 20 killed (19 of 20 in `eco-r5`: two mutants' proofs decide in time in some runs only, `runs/eco-r7.rst`) |
 
 The ECO's setup margin at SS is +0.3 ps, on its lanes-active decode through
 the base's inverter `_45760_` and the new `eco_5` (OR4x1) into the base's
@@ -118,12 +122,6 @@ Open:
   regfile at best against 3.0 mW, which the Liberty's 1.345 pJ per clock
   edge makes unreachable (`signoff/pending`, `runs/macro-power.rst`).
 - The ECO's SS setup margin is +0.3 ps (above).
-- In `eco-r5` the scan shift check failed the ECO's chain 4 because it took
-  only SDFHx1 for a scan flop. Fixed in `28c4e9e`; the ECO rebuilt by
-  `make eco-signoff` at `3d7892f` (`eco-r6`) passed it, and repeated every
-  recorded figure of `eco-r5` with SIGNOFF PASS (29 checks, record
-  compared). A whole `make signoff` of both revisions has not run since
-  `a0e9565`.
 - The ECO's sign-off reports `lock` as not applicable, since it runs in
   the patched copy; it includes the same locked limits, and the base's
   sign-off compared the lock.
