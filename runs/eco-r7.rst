@@ -63,3 +63,9 @@ Own checks
   FAIL targets: 1 of 3 missed (utilization 55.9%, SLVT 12.7%, 52924 instances)
 
 The targets check misses only the listed utilization.
+
+Picture
+-------
+
+``make eco-picture`` on this build wrote a picture byte for byte equal to
+``runs/eco-r5.png``, which therefore stands for this run.

@@ -71,3 +71,9 @@ clock-to-output arcs at the smallest load span 284 to 603 ps at SS, 212 to
 444 ps at TT and 170 to 352 ps at FF (``cmt_ready``: 469.7, 334.9 and
 257.5 ps), so the fast model does not carry the slow corner's delays. The
 FF Liberty equals that of the earlier build byte for byte.
+
+Picture
+-------
+
+``make picture PICTURE=route`` on this build wrote a picture byte for byte
+equal to ``runs/route-n8-r5.png``, which therefore stands for this run.
