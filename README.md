@@ -112,7 +112,8 @@ the ECO also passes its frozen-base check and its size goals. Both have
 their hand-off views built by `make views`. Of the own checks, scan shift,
 four-state simulation, crossing skew, the SLVT share and the instance count
 pass. The ten worst paths of each mode and corner are in
-`runs/signoff-r5.rst` for the base and in `runs/eco-r5.rst` for the ECO.
+`runs/signoff-r5.rst` for the base (`signoff-r7` printed them again line for
+line) and in `runs/eco-r5.rst` for the ECO.
 
 Open:
 
@@ -125,6 +126,9 @@ Open:
 - The ECO's sign-off reports `lock` as not applicable, since it runs in
   the patched copy; it includes the same locked limits, and the base's
   sign-off compared the lock.
+- The crossing skew and macro power own checks run on the base only; the
+  ECO keeps the base's clock tree.
+- CI takes 20.9 minutes (at `c0d4a43`) against the 20 aimed at.
 
 Known weaknesses of the verification are listed in `doc/verification.rst`.
 
