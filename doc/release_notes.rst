@@ -7,23 +7,19 @@ Release 1.0
 Release 1.0 is the block ``porphyry`` in two revisions, built by
 ``make signoff`` from one checkout of this repository: the base, and the
 freeze ECO made on the base's routed database. It describes commit
-``a0e9565``, at which one ``make signoff RECORD=1`` built and signed off
-both revisions (runs ``signoff-r6`` and ``eco-r5``); the base's stages from
-synthesis to routing in that build were those of the clean rebuild at commit
-``8a51d42`` (``signoff-r5``), whose inputs are unchanged.
+``77ba65b``, at which one ``make signoff RECORD=1`` in a fresh clone, with
+an empty build folder, rebuilt the base from its RTL and the ECO from the
+base's routed database and signed off both (runs ``signoff-r7`` and
+``eco-r7``), and at which ``signoff run --release`` on each passed the
+release bars: ``SIGNOFF PASS porphyry: 29 passed`` and ``SIGNOFF PASS
+porphyry_eco: 29 passed``, each comparing its 17 recorded figures
+(``runs/release-r3.rst``).
 
-The build was repeated from nothing at commit ``77ba65b``, whose RTL,
-constraints, flow settings, ECO patches and sign-off configuration are
-those of ``a0e9565``: one ``make signoff RECORD=1`` in a fresh
-clone, with an empty build folder, rebuilt the base from its RTL and the
-ECO from the base's routed database and signed off both (runs
-``signoff-r7`` and ``eco-r7``), and every recorded figure of both
-revisions came out equal.
-
-Both revisions pass the release bars. ``signoff run --release`` on each
-(``make release``) gave ``SIGNOFF PASS porphyry: 29 passed`` and
-``SIGNOFF PASS porphyry_eco: 29 passed``, each comparing its 17 recorded
-figures (``runs/release-r2.rst``).
+The RTL, constraints, flow settings, ECO patches and sign-off configuration
+of ``77ba65b`` are those of ``a0e9565``, where the same release bars first
+passed (``runs/release-r2.rst``) on a build whose base stages up to routing
+came from the clean rebuild at ``8a51d42``; every recorded figure of the two
+builds is equal.
 
 Revisions
 ~~~~~~~~~
@@ -32,9 +28,9 @@ Revisions
 Revision     Content                          Sign-off
 ============ ================================ =================================================
 base         the block as specified           ``SIGNOFF PASS``, 28 checks, in run
-                                              ``signoff-r6`` (figures byte for byte those of
-                                              ``signoff-r5``)
-freeze ECO   the base with the ``FREEZE``     ``SIGNOFF PASS``, 28 checks, in run ``eco-r5``:
+                                              ``signoff-r7`` (figures byte for byte those of
+                                              ``signoff-r5`` and ``signoff-r6``)
+freeze ECO   the base with the ``FREEZE``     ``SIGNOFF PASS``, 28 checks, in run ``eco-r7``:
              register at 0x020 and the lane   141 cells added and none moved on the routed
              gating (``eco/rtl.patch``)       base, equivalent to the resynthesized patched
                                               RTL, the base's ports, pins, outline, clock tree
@@ -80,3 +76,5 @@ Each item is listed in ``signoff/pending`` or in the run record named.
 8. The verification's known weaknesses, among them the surviving mutants of
    each revision and the untested first bin offered while a ``FREEZE`` write
    waits, are listed in ``doc/verification.rst``.
+9. CI (``make ci``) took 20.9 minutes at commit ``c0d4a43`` against the 20
+   aimed at.

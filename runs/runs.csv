@@ -30,3 +30,4 @@ release-r2,a0e9565,release bars on both revisions (SIGNOFF PASS; SIGNOFF PASS),8
 eco-r6,3d7892f,freeze ECO rebuilt again with the fixed scan shift check (SIGNOFF PASS; record compared),8,52924,0.3,0,15.0,0,0,23781,55.9,eco-r6.rst
 signoff-r7,77ba65b,base rebuilt from an empty build folder by make signoff of both revisions (SIGNOFF PASS; figures equal),8,52783,28.2,0,11.5,0,0,23781,55.8,signoff-r7.rst
 eco-r7,77ba65b,freeze ECO rebuilt on signoff-r7 in the same make signoff (SIGNOFF PASS; figures equal),8,52924,0.3,0,15.0,0,0,23781,55.9,eco-r7.rst
+release-r3,77ba65b,release bars on both revisions of the clean rebuild (SIGNOFF PASS; SIGNOFF PASS),8,52783 and 52924,28.2 and 0.3,0,11.5 and 15.0,0,0,23781,55.8 and 55.9,release-r3.rst

@@ -30,13 +30,13 @@ its clean rebuild at `8a51d42` (`signoff-r5`).
 
 | Revision | Sign-off | Release bars | Run | Commit of the figures |
 |---|---|---|---|---|
-| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r2`, at `a0e9565`) | `signoff-r7` (repeats `signoff-r5` and `signoff-r6` figure for figure) | `77ba65b`, from an empty build folder |
-| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r2`, at `a0e9565`) | `eco-r7` (repeats the recorded figures of `eco-r5` and `eco-r6`) | `77ba65b`, from an empty build folder |
+| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r3`) | `signoff-r7` (repeats `signoff-r5` and `signoff-r6` figure for figure) | `77ba65b`, from an empty build folder |
+| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r3`) | `eco-r7` (repeats the recorded figures of `eco-r5` and `eco-r6`) | `77ba65b`, from an empty build folder |
 
-Release 1.0 of both revisions is this state: `signoff run --release` passed
-on each at commit `a0e9565`, with its figures compared with its record
-(`runs/release-r2.rst`, `doc/release_notes.rst`); the rebuild at `77ba65b`
-repeated those figures. In both, the own checks' targets miss the utilization and the base's macro
+Release 1.0 of both revisions is this state, at commit `77ba65b`:
+`signoff run --release` passed on each revision of the rebuild, with its
+figures compared with its record (`runs/release-r3.rst`,
+`doc/release_notes.rst`), as it had at commit `a0e9565` (`release-r2`). In both, the own checks' targets miss the utilization and the base's macro
 power misses on the all-distinct stream; both misses are listed in
 `signoff/pending`, so `make signoff` ends with an error after both sign-offs
 pass. `doc/release_notes.rst` lists every open item.
