@@ -339,25 +339,62 @@ set lanes [lsort -integer [lmap net [$block getNets] {
   set lane
 }]]
 puts "eco: [llength $lanes] lanes"
-set pairs [lmap lane $lanes {true_net "g_lane\[$lane\].u_lane.state\[1\]" $core_reference}]
-while {[llength $pairs] > 1} {
-  set group [lrange $pairs 0 3]
-  set pairs [lrange $pairs 4 end]
-  set size [llength $group]
-  if {$size == 1} {
-    lappend pairs [lindex $group 0]
-    continue
+
+# The decode reads the state flops' QN, which lie together beside the
+# spine, and loads none of the base's inverters on their true value: in
+# eco-r5 one of them, loaded by the wire to the register block, took 108 ps
+# of the worst path (+0.3 ps at SS), and an OR4 after it 86 ps. Each group
+# of four lanes is an AND of QN beside its flops, and a NAND2x2 of the
+# groups, beside them too, drives the wire to the register block. With
+# placement parasitics the lanes' paths gained 77 ps (qn-decode).
+proc nearest_to_centroid {insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
   }
-  set inputs {}
-  foreach net $group pin {A B C D} {
-    if {$net ne ""} {
-      lappend inputs $pin $net
+  set cx [expr {$sx / [llength $insts]}]
+  set cy [expr {$sy / [llength $insts]}]
+  set best ""
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
     }
   }
-  set master [dict get {2 OR2x2 3 OR3x1 4 OR4x1} $size]
-  lappend pairs [gate $master [unique eco_lanes_active] $inputs $core_reference]
+  return $best
 }
-set lanes_active [lindex $pairs 0]
+set state_flops [lmap lane $lanes {register "g_lane\[$lane\].u_lane.state\[1\]"}]
+set idle_groups {}
+for {set first 0} {$first < [llength $state_flops]} {incr first 4} {
+  set group [lrange $state_flops $first [expr {$first + 3}]]
+  set inputs {}
+  foreach flop $group pin {A B C D} {
+    if {$flop ne ""} {
+      lappend inputs $pin [pin_net $flop QN]
+    }
+  }
+  set master [dict get {1 BUFx2 2 AND2x2 3 AND3x1 4 AND4x1} [llength $group]]
+  if {$master eq "BUFx2"} {
+    set inputs [list A [lindex $inputs 1]]
+  }
+  lappend idle_groups [gate $master [unique eco_lanes_idle] $inputs [nearest_to_centroid $group]]
+}
+set inputs {}
+foreach net $idle_groups pin {A B C D} {
+  if {$net ne ""} {
+    lappend inputs $pin $net
+  }
+}
+if {[llength $idle_groups] > 4} {
+  error "eco: more than 16 lanes"
+}
+set master [dict get {1 INVx2 2 NAND2x2 3 NAND3x2 4 NAND4xp75} [llength $idle_groups]]
+set lanes_active [gate $master [unique eco_lanes_active] $inputs [nearest_to_centroid $state_flops]]
 
 # Hold the request while a FREEZE write waits
 # Every reader of request on the core side gets request_open instead. The
