@@ -18,7 +18,8 @@ ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$
            NUM_CORES=$(NUM_CORES)
 
 .PHONY: eco-picture eco-record-in eco-apply eco-synth eco-netlist eco-route eco-gds eco-synth-stage eco-netlist-stage \
-        eco-route-stage eco-gds-stage eco-base eco-views eco-views-stage eco-scan-shift eco-signoff
+        eco-route-stage eco-gds-stage eco-base eco-views eco-views-stage eco-scan-shift eco-clock-skew eco-macro-power \
+        eco-signoff
 
 # Patched copy of the sources
 ECO_APPLY_INPUTS = eco/apply.sh $(sort $(wildcard eco/*.patch)) \
@@ -136,8 +137,25 @@ eco-scan-shift: eco-gds
 	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt FLOW_HOME=$(FLOW_HOME) \
 	  WORK_DIR=$(ECO_BUILD)/own-checks/scan_shift python3 scripts/scan_shift.py
 
-# Sign-off of the ECO, then the scan shift and the cell targets on its
-# database, which run even when the sign-off fails. RECORD=1 records the run.
+# The crossing skew check on the ECO's final database, whose clock tree is
+# the base's with 21 flops added on its leaves
+eco-clock-skew: eco-gds
+	$(MAKE) --no-print-directory check-clock-skew CLOCK_SKEW_ODB=$(ECO_RESULTS)/6_final.odb
+
+# The macro power estimate on the patched RTL: the script reads the RTL,
+# bench and streams beside it, so it runs from a folder that links them from
+# the patched copy
+ECO_POWER_ROOT = $(ECO_BUILD)/macro-power
+
+eco-macro-power: eco-apply
+	@rm -rf $(ECO_POWER_ROOT) && mkdir -p $(ECO_POWER_ROOT)/scripts
+	@for item in rtl tb tests design.json; do ln -s $(abspath $(ECO_SRC))/$$item $(ECO_POWER_ROOT)/$$item; done
+	cp scripts/macro_power.py $(ECO_POWER_ROOT)/scripts/
+	FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(abspath $(ECO_POWER_ROOT))/work python3 $(ECO_POWER_ROOT)/scripts/macro_power.py
+
+# Sign-off of the ECO, then the scan shift, the cell targets, the crossing
+# skew and the macro power on its database and RTL, which run even when the
+# sign-off fails. RECORD=1 records the run.
 # signoff runs inside the patched copy, because it takes its working folder
 # as the project's root and design.json names the RTL, bench and cases
 # relative to it.
@@ -166,5 +184,7 @@ eco-signoff: eco-gds
 	$(if $(RECORD),cp $(ECO_SRC)/runs/signoff.csv $(ECO_RECORD) || echo record >> $(ECO_FAILED))
 	$(MAKE) --no-print-directory eco-scan-shift || echo scan-shift >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory targets FINAL_ODB=$(ECO_RESULTS)/6_final.odb || echo targets >> $(ECO_FAILED)
+	$(MAKE) --no-print-directory eco-clock-skew || echo clock-skew >> $(ECO_FAILED)
+	$(MAKE) --no-print-directory eco-macro-power || echo macro-power >> $(ECO_FAILED)
 	@if [ -s $(ECO_FAILED) ]; then echo "FAIL eco-signoff:" $$(cat $(ECO_FAILED)); exit 1; fi
 	@echo "PASS eco-signoff"
