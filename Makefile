@@ -244,7 +244,7 @@ timing: gds
 # followed by the project's own checks, which run even when the sign-off
 # fails. RECORD=1 writes runs/signoff.csv anew.
 signoff: gds
-	@$(MAKE) --no-print-directory -k -j 3 signoff-base $(if $(wildcard eco/rtl.patch),eco-signoff eco-views)
+	@$(MAKE) --no-print-directory -k -j 3 signoff-base $(if $(wildcard eco/rtl.patch),eco-signoff eco-views eco-worst-paths)
 
 # The base's sign-off and own checks, beside the freeze ECO's build and sign-off
 signoff-base: base-views

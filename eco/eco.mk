@@ -19,7 +19,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$
 
 .PHONY: eco-picture eco-record-in eco-apply eco-synth eco-netlist eco-route eco-gds eco-synth-stage eco-netlist-stage \
         eco-route-stage eco-gds-stage eco-base eco-views eco-views-stage eco-scan-shift eco-clock-skew eco-macro-power \
-        eco-signoff
+        eco-worst-paths eco-signoff
 
 # Patched copy of the sources
 ECO_APPLY_INPUTS = eco/apply.sh $(sort $(wildcard eco/*.patch)) \
@@ -152,6 +152,12 @@ eco-macro-power: eco-apply
 	@for item in rtl tb tests design.json; do ln -s $(abspath $(ECO_SRC))/$$item $(ECO_POWER_ROOT)/$$item; done
 	cp scripts/macro_power.py $(ECO_POWER_ROOT)/scripts/
 	FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(abspath $(ECO_POWER_ROOT))/work python3 $(ECO_POWER_ROOT)/scripts/macro_power.py
+
+# The ten worst setup and hold paths of each mode and corner of the ECO, from
+# its final database and the SPEF of its views
+eco-worst-paths: eco-views
+	@$(MAKE) --no-print-directory worst-paths RESULTS=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) \
+	  PATHS_DIR=$(abspath $(ECO_BUILD))/worst-paths
 
 # Sign-off of the ECO, then the scan shift, the cell targets, the crossing
 # skew and the macro power on its database and RTL, which run even when the
