@@ -58,7 +58,7 @@ The scan chain order is not copied with the views. The flow writes it to
 
 For the ECO revision, ``make eco-gds`` builds the final database in
 ``build/porphyry-eco/`` from the base's routed database, and ``make eco-views``
-writes the same files to ``build/porphyry-eco/views/`` (run ``eco-r5``). The
+writes the same files to ``build/porphyry-eco/views/`` (run ``eco-r8``). The
 ECO keeps the base's outline, pins and LEF abstract; its GDS, netlist,
 Liberty and SPEF are its own. The ECO's chain order is in
 ``build/porphyry-eco/results/asap7/porphyry/base/scan_chains.txt``.
@@ -77,6 +77,11 @@ Note the following before you use the views:
   91 clock-to-output arcs at the smallest load span 284 to 603 ps at SS, 212
   to 444 ps at TT and 170 to 352 ps at FF (``cmt_ready``: 469.7, 334.9 and
   257.5 ps).
+* Hold inside the block is signed off on the block alone. Timed flat at the
+  top, with the top's parasitics around it, hold inside a block can read a
+  few picoseconds worse than alone; the block's smallest hold slack at FF is
+  +11.5 ps (shift mode) and +14.8 ps (functional) in the base, and +14.9 ps
+  in the ECO, so such a change leaves it positive unless it exceeds that.
 * The Liberty models cover the ``func`` mode only. They are written without
   the input driving cell, because ``write_timing_model`` would otherwise count
   the clock port's driver into every arc. Shift-mode timing is signed off on
@@ -261,7 +266,7 @@ driven straight by the last flop of its chain.
 
 The ECO splices each new flop into a chain right after the nearest chained
 flop on the same clock leaf. Each added flop lengthens its chain by one stage
-and flips its polarity. In run ``eco-r5`` the ECO's chains have these
+and flips its polarity. In runs ``eco-r5`` to ``eco-r8`` the ECO's chains have these
 lengths, all on ``core_clk`` but chain 7, and the scan shift simulation
 passed each of them:
 
@@ -358,12 +363,12 @@ base         run ``signoff-r6`` (repeats          ``SIGNOFF PASS``: setup at SS 
              checkout; ``route-n8-r5``)           static drop 1.57% at SS fed at the bumps below.
                                                   Utilization (55.8%) and macro power on the
                                                   all-distinct stream are listed misses.
-freeze ECO   run ``eco-r5``, built by the same    ``SIGNOFF PASS``: setup at SS +0.3 ps, hold at
-             ``make signoff`` from the base's     FF +15.0 ps in both modes, static drop 1.57% at
-             routed database                      SS; 141 cells added, none moved, the base's
+freeze ECO   run ``eco-r8``, built on the base's  ``SIGNOFF PASS``: setup at SS +29.0 ps, hold at
+             routed database of ``signoff-r7``    FF +14.9 ps in both modes, static drop 1.57% at
+                                                  SS; 141 cells added, none moved, the base's
                                                   ports, pins, outline, clock tree and top straps
-                                                  unchanged. Utilization (55.9%) is a listed miss;
-                                                  macro power was not run on the ECO.
+                                                  unchanged. Utilization (55.9%) and macro power
+                                                  on the all-distinct stream are listed misses.
 ============ ==================================== ==================================================
 
 The figures of both revisions are given in the project README, section

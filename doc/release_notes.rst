@@ -1,6 +1,75 @@
 Porphyry-CRE release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the block ``porphyry`` in the same two revisions. It
+describes commit ``c37d7a9``; the commits after it change only run records
+and documents. The base is that of release 1.0: its RTL, constraints, flow
+settings and sign-off configuration are unchanged, and its build is that of
+run ``signoff-r7``. The freeze ECO differs from release 1.0 in its netlist
+script alone (commit ``2fe4583``): the decode of the active lanes, which
+holds a ``FREEZE`` write until the lanes are idle, reads the lanes' state
+flops' ``QN`` beside them instead of the base's inverters at the register
+block. Its ECO was rebuilt on the base's routed database of ``signoff-r7``
+(run ``eco-r8``), with the same 141 cells added and none moved.
+
+``signoff run --release`` passed on the freeze ECO (``runs/release-r4.rst``):
+``SIGNOFF PASS porphyry_eco: 29 passed``, comparing its 17 recorded
+figures. On the base, the release run at ``c37d7a9`` ended with exit status
+0, but its log was lost with the machine before its verdict was read, so it
+is not counted; the base's release bars rest on release 1.0's run
+``release-r3`` (``SIGNOFF PASS porphyry: 29 passed``) on the same design and
+build.
+
+============ ================================ =================================================
+Revision     Content                          Sign-off
+============ ================================ =================================================
+base         the block as specified           ``SIGNOFF PASS``, 28 checks, in run
+                                              ``signoff-r7``: setup at SS +28.2 ps, hold at FF
+                                              +14.8 ps (functional) and +11.5 ps (shift)
+freeze ECO   the base with the ``FREEZE``     ``SIGNOFF PASS``, 28 checks, in run ``eco-r8``:
+             register at 0x020 and the lane   setup at SS +29.0 ps (+0.3 ps in release 1.0),
+             gating (``eco/rtl.patch``)       hold at FF +14.9 ps in both modes; 141 cells
+                                              added and none moved on the routed base,
+                                              equivalent to the resynthesized patched RTL,
+                                              the base's ports, pins, outline, clock tree and
+                                              top straps unchanged
+============ ================================ =================================================
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Utilization: 55.8% of the core in the base and 55.9% in the ECO, under
+   the 56% for which the frozen outline was computed (``signoff/pending``).
+   The own targets check fails on it in both revisions.
+2. Macro power on the all-distinct context stream: 6.13 mW a regfile as
+   built in both revisions, 6.12 mW at best, against 3.0 mW, an estimate on
+   the typical-only macro views (``signoff/pending``,
+   ``runs/macro-power.rst``); ``make eco-macro-power`` gives the ECO the
+   base's figures on both streams.
+3. The ECO of ``eco-r8`` was built on the base's routed database of the
+   clean rebuild at ``77ba65b``, not by one ``make signoff`` from an empty
+   build folder at ``c37d7a9``; the base's design inputs are the same.
+4. The ECO's sign-off reports ``lock`` as not applicable, because it runs in
+   the patched copy, beside which there is no lock; it includes the same
+   locked limits, and the base's sign-off compared the lock.
+5. Every figure of timing at SS and FF, power and IR drop that involves the
+   macros rests on their single typical Liberty view and is an estimate.
+6. The verification's known weaknesses, among them the surviving mutants of
+   each revision and the untested first bin offered while a ``FREEZE`` write
+   waits, are listed in ``doc/verification.rst``.
+7. The base's release run at ``c37d7a9`` has no recorded verdict (its log
+   was lost with the machine, ``runs/release-r4.rst``); the base's release
+   bars rest on release 1.0's run ``release-r3``.
+
+Three items open in release 1.0 are closed in release 1.1: the ECO's setup
+margin (+0.3 ps, now +29.0 ps), the crossing skew and macro power checks
+that ran on the base only (both now run on the ECO too; its skew is
++5.5 ps), and CI's time (19.0 minutes at commit ``e74a462``, within the 20
+aimed at).
+
 Release 1.0
 -----------
 

@@ -211,15 +211,16 @@ Known weaknesses
 
 * The freeze ECO's sign-off runs the patched bench on the patched RTL, its
   coverage and mutants, and the bench on the ECO's final netlist
-  (``eco-r5``, ``eco-r7``). Two of its mutants survive in every run, both
+  (``eco-r5`` to ``eco-r8``). Two of its mutants survive in every run, both
   extra regfile reads that the ports do not show: the copy read enable of
   lane 7 stuck at 1, as in the base, and the ECO's ``read_request`` of lane 5
   stuck at 1. The bench may not reach inside the design, so it cannot count
   the reads. Two more, the rate clear on ``last`` and the command mask
   loaded while idle (both described above), are replaced in some runs and
   survive in others, as the tool's proof decides in time or not: the ECO's
-  counts were 29 of 30 and 19 of 20 in ``eco-r5``, 28 and 19 in ``eco-r6``
-  and 29 and 18 in ``eco-r7``.
+  counts were 29 of 30 and 19 of 20 in ``eco-r5``, 28 and 19 in ``eco-r6``,
+  29 and 18 in ``eco-r7``, 28 and 19 in ``eco-r8`` and 29 and 19 in its
+  release run ``release-r4``.
 * A first bin offered while a ``FREEZE`` write waits can take either value,
   and no run offers one, so that race is not tested.
 * The ``FREEZE`` writes that a reset cuts off rely on 300-bin candidates

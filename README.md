@@ -28,25 +28,38 @@ Every recorded figure came out equal to those of `signoff-r6` and `eco-r5`,
 which one `make signoff` at commit `a0e9565` gave on the base's stages of
 its clean rebuild at `8a51d42` (`signoff-r5`).
 
+Commit `2fe4583` then changed the ECO's netlist script alone: the decode of
+the active lanes, on which the ECO's worst setup path (+0.3 ps at SS) ran,
+now reads the lanes' state flops' `QN` beside them. On the base of
+`signoff-r7`, whose design inputs are unchanged, `make eco-signoff
+RECORD=1` redid the ECO's netlist change, routing round, GDS and sign-off
+(run `eco-r8`): the ECO's setup slack at SS is now +29.0 ps, its worst
+path the base's own (+28.2 ps in the base), and its decode paths lie 51 to
+92 ps above their old slack.
+
 | Revision | Sign-off | Release bars | Run | Commit of the figures |
 |---|---|---|---|---|
-| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r3`) | `signoff-r7` (repeats `signoff-r5` and `signoff-r6` figure for figure) | `77ba65b`, from an empty build folder |
-| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r3`) | `eco-r7` (repeats the recorded figures of `eco-r5` and `eco-r6`) | `77ba65b`, from an empty build folder |
+| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r3`, at `77ba65b`; the base's run of `release-r4` ended with status 0, but its log was lost with the machine before its verdict was read) | `signoff-r7` (repeats `signoff-r5` and `signoff-r6` figure for figure) | `77ba65b`, from an empty build folder |
+| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r4`) | `eco-r8` | `2fe4583`, on the base of `signoff-r7` |
 
-Release 1.0 of both revisions is this state, at commit `77ba65b`:
-`signoff run --release` passed on each revision of the rebuild, with its
-figures compared with its record (`runs/release-r3.rst`,
-`doc/release_notes.rst`), as it had at commit `a0e9565` (`release-r2`). In both, the own checks' targets miss the utilization and the base's macro
-power misses on the all-distinct stream; both misses are listed in
-`signoff/pending`, so `make signoff` ends with an error after both sign-offs
-pass. `doc/release_notes.rst` lists every open item.
+Release 1.1 of both revisions is this state, at commit `c37d7a9`:
+`signoff run --release` passed on the freeze ECO, with its figures compared
+with its record (`runs/release-r4.rst`, `doc/release_notes.rst`). The
+base's design and build are release 1.0's, whose release run passed
+(`release-r3`); its release run at `c37d7a9` has no recorded verdict. Release
+1.0, at commit `77ba65b` (`release-r3`), had the same base and the ECO of
+`eco-r7`. In both revisions the own checks' targets miss the utilization
+and the macro power misses on the all-distinct stream; both misses are
+listed in `signoff/pending`, so `make signoff` ends with an error after both
+sign-offs pass. `doc/release_notes.rst` lists every open item.
 
-![Freeze ECO, new cells marked](runs/eco-r5.png)
+![Freeze ECO, new cells marked](runs/eco-r8.png)
 
 The second picture shows the freeze ECO's final layout (`make eco-picture`,
-run `eco-r5`) with its 141 new cells as magenta squares: the register
-block's cells below the store band, one decode cell at the north edge, and
-each lane's compare, flags and gates beside its regfile.
+run `eco-r8`) with its 141 new cells as magenta squares: the register
+block's cells below the store band, one decode cell at the north edge, the
+lanes-active decode beside the lanes' state flops where the spine meets the
+lane band, and each lane's compare, flags and gates beside its regfile.
 
 ## Targets and results
 
@@ -58,15 +71,15 @@ drop are at SS on the workload, fed at the bump points of
 typical-only views are estimates. The run table is `runs/runs.csv`, and
 each run has a record beside it. The base's figures are those of
 `signoff-r7`, byte for byte those of `signoff-r5` and `signoff-r6`
-(`runs/signoff.csv`); the ECO's are those of `eco-r7`, equal to those of
-`eco-r5` (`runs/signoff_eco.csv`).
+(`runs/signoff.csv`); the ECO's are those of `eco-r8`
+(`runs/signoff_eco.csv`).
 
-| Target | Specification | Base (`signoff-r7`) | Freeze ECO (`eco-r7`) |
+| Target | Specification | Base (`signoff-r7`) | Freeze ECO (`eco-r8`) |
 |---|---|---|---|
 | Bin throughput | 1 bin per lane per cycle | 1.000 on every lane | 1.000 on every lane |
-| core_clk setup | 1.0 GHz at SS | +28.2 ps (SS), +170.4 (TT), +234.1 (FF) | +0.3 ps (SS), +170.6 (TT), +234.0 (FF) |
-| Hold, functional mode | clean at every corner | +39.2 ps (SS), +26.3 (TT), +14.8 (FF) | +39.3 ps (SS), +25.1 (TT), +15.0 (FF) |
-| Hold, shift mode | clean at every corner | +39.8 ps (SS), +22.6 (TT), +11.5 (FF) | +39.5 ps (SS), +25.1 (TT), +15.0 (FF) |
+| core_clk setup | 1.0 GHz at SS | +28.2 ps (SS), +170.4 (TT), +234.1 (FF) | +29.0 ps (SS), +170.6 (TT), +234.1 (FF) |
+| Hold, functional mode | clean at every corner | +39.2 ps (SS), +26.3 (TT), +14.8 (FF) | +40.7 ps (SS), +24.9 (TT), +14.9 (FF) |
+| Hold, shift mode | clean at every corner | +39.8 ps (SS), +22.6 (TT), +11.5 (FF) | +40.8 ps (SS), +24.9 (TT), +14.9 (FF) |
 | Slew, capacitance, fanout | Liberty and SDC limits | clean | clean |
 | Port buffers | every port | clean | clean |
 | Routing | clean | 0 router markers | clean in sign-off; 19 router markers of the clock's non-default spacing on the base's untouched trunks |
@@ -74,7 +87,7 @@ each run has a record beside it. The base's figures are those of
 | Frozen base | ports, pins, outline, clock tree, placement, M8 and M9 | | unchanged; 21 new flops on existing clock leaves |
 | Cells added, moved | at most 150, at most 400 | | 141 (21 flops), 0 |
 | Port-register skew | 50 ps core_clk, 100 ps axi_clk | 17.6 ps core_clk at SS | 17.4 ps core_clk at SS |
-| core_clk to axi_clk skew | within 30 ps at SS | +6.5 ps (`check-clock-skew`) | not run on the ECO; its clock tree is the base's |
+| core_clk to axi_clk skew | within 30 ps at SS | +6.5 ps (`check-clock-skew`) | +5.5 ps (`make eco-clock-skew`) |
 | Static IR drop | 2% per rail | VDD 1.41%, VSS 1.57% at SS; 1.37% and 1.46% at TT | VDD 1.42%, VSS 1.57% at SS |
 | Power | | 26.46 mW on the workload at SS, 11.25 mW of it in macros, 3.41 mW leakage; 28.92 mW at TT (estimates) | 26.50 mW at SS (estimate) |
 | Outline | 1.4:1, 56% utilization, fixed at RTL freeze | core 182.358 x 130.410 um, die 184.518 x 132.570 um (24,461.6 um2) | the same |
@@ -82,21 +95,21 @@ each run has a record beside it. The base's figures are those of
 | Instances | about 50,000 | 52,783 with taps and macros, without 64,296 fill and decap cells | 52,924 |
 | Macros | 16 to 20 | 20 (8 lanes) | 20 |
 | SLVT share | at most 32% | 12.8% | 12.7% |
-| Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | not run on the ECO |
-| Macro power, all-distinct stream | same | 6.12 mW a regfile at best (estimate): missed | not run on the ECO |
+| Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | the same (`make eco-macro-power`) |
+| Macro power, all-distinct stream | same | 6.13 mW a regfile as built, 6.12 mW at best (estimate): missed | 6.13 mW a regfile (estimate): missed |
 | Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | the same |
-| Wire | | 353,065 um, 551,335 vias | 357,642 um, 554,886 vias |
+| Wire | | 353,065 um, 551,335 vias | 357,271 um, 554,761 vias |
 | Scan chains | flushed in simulation | 8 chains, longest 901 | 8 chains, longest 908 |
 | Bench coverage | 90% of lines and branches | pass | 98.5% lines, 98.1% branches |
-| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | 29 of 30, 18 of 20 killed (19 of 20 in `eco-r5`: two mutants' proofs decide in time in some runs only, `runs/eco-r7.rst`) |
+| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | 28 of 30, 19 of 20 killed (29 of 30 in `release-r4`; two mutants' proofs decide in time in some runs only, `runs/eco-r7.rst`) |
 
-The ECO's setup margin at SS is +0.3 ps, on its lanes-active decode through
-the base's inverter `_45760_` and the new `eco_5` (OR4x1) into the base's
-`u_context_init` decode (`runs/eco-r5.rst`). It passes, but it is the
-thinnest margin of either revision. An OR4x2 in place of `eco_5` and `eco_6`
-read -9.5 ps on the same wires, since its inputs load the base's inverter
-more; a decode from the lanes' `QN` that skips that inverter was not made
-in this release.
+Up to `eco-r7` the ECO's setup margin at SS was +0.3 ps, on its
+lanes-active decode through the base's inverter `_45760_` and an OR4x1 into
+the base's `u_context_init` decode (`runs/eco-r5.rst`); an OR4x2 read
+-9.5 ps on the same wires. Since `eco-r8` the decode takes the lanes'
+`QN` into an AND4x1 for each four lanes and a NAND2x2, all beside the state
+flops, and the slowest lane's path through it has +92.4 ps
+(`runs/eco-r8.rst`).
 
 ## What is closed and what is open
 
@@ -111,24 +124,28 @@ slew, routing, DRC, LVS, equivalence, gate-level simulation and IR drop;
 the ECO also passes its frozen-base check and its size goals. Both have
 their hand-off views built by `make views`. Of the own checks, scan shift,
 four-state simulation, crossing skew, the SLVT share and the instance count
-pass. The ten worst paths of each mode and corner are in
+pass, on both revisions. The ten worst paths of each mode and corner are in
 `runs/signoff-r5.rst` for the base (`signoff-r7` printed them again line for
-line) and in `runs/eco-r5.rst` for the ECO.
+line) and in `runs/eco-r8.rst` for the ECO.
 
 Open:
 
 - Utilization is 55.8% of the core in the base and 55.9% in the ECO, under
   the 56% that the frozen outline was computed for (`signoff/pending`).
-- The all-distinct context stream misses the macro power budget: 6.12 mW a
-  regfile at best against 3.0 mW, which the Liberty's 1.345 pJ per clock
-  edge makes unreachable (`signoff/pending`, `runs/macro-power.rst`).
-- The ECO's SS setup margin is +0.3 ps (above).
+- The all-distinct context stream misses the macro power budget in both
+  revisions: 6.13 mW a regfile as built and 6.12 mW at best against
+  3.0 mW, which the Liberty's 1.345 pJ per clock edge makes unreachable
+  (`signoff/pending`, `runs/macro-power.rst`).
 - The ECO's sign-off reports `lock` as not applicable, since it runs in
   the patched copy; it includes the same locked limits, and the base's
   sign-off compared the lock.
-- The crossing skew and macro power own checks run on the base only; the
-  ECO keeps the base's clock tree.
-- CI takes 20.9 minutes (at `c0d4a43`) against the 20 aimed at.
+- The ECO of `eco-r8` was rebuilt on the base's routed database of the
+  clean rebuild at `77ba65b`, not by a `make signoff` from an empty build
+  folder at its own commit; the base's design inputs are the same. A full
+  clean `make signoff` at `c37d7a9` (`clean-r8`) and the base's release run
+  there were cut off or lost with the machine before their results were
+  read (`runs/release-r4.rst`), so the base's release bars rest on
+  `release-r3` at `77ba65b`.
 
 Known weaknesses of the verification are listed in `doc/verification.rst`.
 
@@ -143,9 +160,10 @@ Known weaknesses of the verification are listed in `doc/verification.rst`.
 | `make place` | synthesis, floorplan and global placement into `build/porphyry/` |
 | `make cts`, `make grt`, `make route`, `make gds` | the later stages, each from the saved database of the one before |
 | `make views` | the hand-off views of both revisions: the base's (`make base-views`) and the freeze ECO's (`make eco-views`) |
-| `make signoff` | rebuilds the base to GDS and views and runs `signoff` on every check, the typical-corner power, the own checks and the worst paths; beside it, builds the freeze ECO on the base's routed database and signs it off; with `RECORD=1` both runs are recorded, and `runs/signoff.csv` and `runs/signoff_eco.csv` are written anew |
+| `make signoff` | rebuilds the base to GDS and views and runs `signoff` on every check, the typical-corner power, the own checks and the worst paths; beside it, builds the freeze ECO on the base's routed database, signs it off with its own checks and reports its worst paths; with `RECORD=1` both runs are recorded, and `runs/signoff.csv` and `runs/signoff_eco.csv` are written anew |
 | `make closure` | the repair stage on the routed database (threshold-voltage swaps, and buffering with a routing round only where swaps do not suffice) |
-| `make eco-gds`, `make eco-views`, `make eco-signoff` | the freeze ECO: patched RTL, resynthesis, netlist change on the routed base, routing round, GDS, views and its own sign-off (`signoff/porphyry_eco.toml`), then its scan shift and targets |
+| `make eco-gds`, `make eco-views`, `make eco-signoff` | the freeze ECO: patched RTL, resynthesis, netlist change on the routed base, routing round, GDS, views and its own sign-off (`signoff/porphyry_eco.toml`), then its scan shift, targets, crossing skew (`make eco-clock-skew`) and macro power (`make eco-macro-power`) |
+| `make eco-worst-paths` | the ten worst setup and hold paths of each mode and corner of the ECO |
 | `make eco-picture` | the ECO's final layout with its new cells marked |
 | `make power-typical`, `make worst-paths` | power and drop at TT beside sign-off's SS; the ten worst setup and hold paths of each mode and corner |
 | `make release` | `signoff run --release` on both revisions |
@@ -163,8 +181,8 @@ commit `aa9502a`, where global placement alone took 8.6 minutes against 5.3,
 25.5 minutes at commit `587f906`, 23.8 minutes at commit `3d7892f`, and
 20.9 minutes at commit `c0d4a43`, which runs the placed design's checks side
 by side instead of one after another (about 3 minutes saved), with another
-flow run's placement and clock tree beside it on the machine. The 20 minutes
-aimed at are not quite reached. No
+flow run's placement and clock tree beside it on the machine, and 19.0
+minutes (1,141 s) at commit `e74a462`, within the 20 minutes aimed at. No
 check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
