@@ -58,7 +58,7 @@ The scan chain order is not copied with the views. The flow writes it to
 
 For the ECO revision, ``make eco-gds`` builds the final database in
 ``build/porphyry-eco/`` from the base's routed database, and ``make eco-views``
-writes the same files to ``build/porphyry-eco/views/`` (run ``eco-r8``). The
+writes the same files to ``build/porphyry-eco/views/`` (runs ``eco-r8`` and ``eco-r9``). The
 ECO keeps the base's outline, pins and LEF abstract; its GDS, netlist,
 Liberty and SPEF are its own. The ECO's chain order is in
 ``build/porphyry-eco/results/asap7/porphyry/base/scan_chains.txt``.
@@ -358,14 +358,14 @@ project's own behavioural models.
 ============ ==================================== ==================================================
 Revision     Figures from                         State
 ============ ==================================== ==================================================
-base         run ``signoff-r6`` (repeats          ``SIGNOFF PASS``: setup at SS +28.2 ps, hold at
-             ``signoff-r5``, built from a clean   FF +14.8 ps (functional) and +11.5 ps (shift),
-             checkout; ``route-n8-r5``)           static drop 1.57% at SS fed at the bumps below.
+base         run ``signoff-r8`` at ``b649b79``,   ``SIGNOFF PASS``: setup at SS +28.2 ps, hold at
+             from an empty build folder (repeats  FF +14.8 ps (functional) and +11.5 ps (shift),
+             ``signoff-r5`` to ``signoff-r7``)    static drop 1.57% at SS fed at the bumps below.
                                                   Utilization (55.8%) and macro power on the
                                                   all-distinct stream are listed misses.
-freeze ECO   run ``eco-r8``, built on the base's  ``SIGNOFF PASS``: setup at SS +29.0 ps, hold at
-             routed database of ``signoff-r7``    FF +14.9 ps in both modes, static drop 1.57% at
-                                                  SS; 141 cells added, none moved, the base's
+freeze ECO   run ``eco-r9`` at ``b649b79``, on    ``SIGNOFF PASS``: setup at SS +29.0 ps, hold at
+             the base's routed database of        FF +14.9 ps in both modes, static drop 1.57% at
+             ``signoff-r8`` (repeats ``eco-r8``)  SS; 141 cells added, none moved, the base's
                                                   ports, pins, outline, clock tree and top straps
                                                   unchanged. Utilization (55.9%) and macro power
                                                   on the all-distinct stream are listed misses.

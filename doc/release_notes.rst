@@ -1,6 +1,63 @@
 Porphyry-CRE release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the block ``porphyry`` in the same two revisions, with the
+design of release 1.1. It describes commit ``b649b79``; the commits after it
+change only run records and documents. At that commit one ``make signoff
+RECORD=1`` in a fresh clone, with an empty build folder on a newly
+provisioned machine, rebuilt the base from its RTL to GDS and views
+(``signoff-r8``) and the freeze ECO from the base's routed database of the
+same run (``eco-r9``), and signed off both; ``signoff run --release`` then
+passed on both revisions of that build (``runs/release-r5.rst``). Every
+recorded figure equalled its record: the base's those of release 1.0 and
+1.1, the ECO's those of release 1.1 (``eco-r8``).
+
+============ ================================ =================================================
+Revision     Content                          Sign-off
+============ ================================ =================================================
+base         the block as specified           ``SIGNOFF PASS``, 28 checks, in run
+                                              ``signoff-r8``; release bars ``SIGNOFF PASS``,
+                                              29 checks (``release-r5``): setup at SS
+                                              +28.2 ps, hold at FF +14.8 ps (functional) and
+                                              +11.5 ps (shift)
+freeze ECO   the base with the ``FREEZE``     ``SIGNOFF PASS``, 28 checks, in run ``eco-r9``;
+             register at 0x020 and the lane   release bars ``SIGNOFF PASS``, 29 checks
+             gating (``eco/rtl.patch``)       (``release-r5``): setup at SS +29.0 ps, hold at
+                                              FF +14.9 ps in both modes; 141 cells added and
+                                              none moved on
+                                              the routed base, equivalent to the
+                                              resynthesized patched RTL, the base's ports,
+                                              pins, outline, clock tree and top straps
+                                              unchanged
+============ ================================ =================================================
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Utilization: 55.8% of the core in the base and 55.9% in the ECO, under
+   the 56% for which the frozen outline was computed (``signoff/pending``).
+   The own targets check fails on it in both revisions.
+2. Macro power on the all-distinct context stream: 6.13 mW a regfile as
+   built in both revisions, 6.12 mW at best, against 3.0 mW, an estimate on
+   the typical-only macro views (``signoff/pending``,
+   ``runs/macro-power.rst``).
+3. The ECO's sign-off reports ``lock`` as not applicable, because it runs in
+   the patched copy, beside which there is no lock; it includes the same
+   locked limits, and the base's sign-off compared the lock.
+4. Every figure of timing at SS and FF, power and IR drop that involves the
+   macros rests on their single typical Liberty view and is an estimate.
+5. The verification's known weaknesses, among them the surviving mutants of
+   each revision and the untested first bin offered while a ``FREEZE`` write
+   waits, are listed in ``doc/verification.rst``.
+
+Two items open in release 1.1 are closed in release 1.2: the ECO is now
+built by one ``make signoff`` from an empty build folder at its own commit,
+on the base of the same run, and the base's release bars have a recorded
+verdict at the release's commit.
+
 Release 1.1
 -----------
 

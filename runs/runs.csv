@@ -33,3 +33,6 @@ eco-r7,77ba65b,freeze ECO rebuilt on signoff-r7 in the same make signoff (SIGNOF
 release-r3,77ba65b,release bars on both revisions of the clean rebuild (SIGNOFF PASS; SIGNOFF PASS),8,52783 and 52924,28.2 and 0.3,0,11.5 and 15.0,0,0,23781,55.8 and 55.9,release-r3.rst
 eco-r8,2fe4583,freeze ECO with the lanes-active decode from QN on the base of signoff-r7 (SIGNOFF PASS),8,52924,29.0,0,14.9,0,0,23781,55.9,eco-r8.rst
 release-r4,c37d7a9,release bars on both revisions (ECO SIGNOFF PASS; base verdict lost with the machine),8,52924,29.0,0,14.9,0,0,23781,55.9,release-r4.rst
+signoff-r8,b649b79,base rebuilt from an empty build folder by make signoff of both revisions on a new machine (SIGNOFF PASS; figures equal),8,52783,28.2,0,11.5,0,0,23781,55.8,signoff-r8.rst
+eco-r9,b649b79,freeze ECO rebuilt on signoff-r8 in the same make signoff (SIGNOFF PASS; figures equal to eco-r8),8,52924,29.0,0,14.9,0,0,23781,55.9,eco-r9.rst
+release-r5,b649b79,release bars on both revisions of the clean rebuild (SIGNOFF PASS; SIGNOFF PASS),8,52783 and 52924,28.2 and 29.0,0,11.5 and 14.9,0,0,23781,55.8 and 55.9,release-r5.rst

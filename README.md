@@ -13,45 +13,36 @@ a functional change made on the base's routed database (`eco/`).
 
 ![Routed design](runs/route-n8-r5.png)
 
-The picture shows the routed base of run `route-n8-r5`: the store band of six
+The picture shows the routed base of run `route-n8-r5` (`make picture
+PICTURE=route` on the build of `signoff-r8` wrote it again byte for byte): the store band of six
 columns along the north edge, each an entry store under a best store, the
 spine, and the lane band with eight regfiles along the south edge, with fill
 cells in light blue, flops dark blue and clock cells orange.
 
 ## Status
 
-Both revisions are signed off. One `make signoff RECORD=1` in a fresh clone
-at commit `77ba65b`, with `build/` an empty folder, rebuilt the base from its
-RTL to GDS and views and the freeze ECO from the base's routed database, and
-signed off both (runs `signoff-r7` and `eco-r7`, 4 h 30 min on 8 threads).
-Every recorded figure came out equal to those of `signoff-r6` and `eco-r5`,
-which one `make signoff` at commit `a0e9565` gave on the base's stages of
-its clean rebuild at `8a51d42` (`signoff-r5`).
-
-Commit `2fe4583` then changed the ECO's netlist script alone: the decode of
-the active lanes, on which the ECO's worst setup path (+0.3 ps at SS) ran,
-now reads the lanes' state flops' `QN` beside them. On the base of
-`signoff-r7`, whose design inputs are unchanged, `make eco-signoff
-RECORD=1` redid the ECO's netlist change, routing round, GDS and sign-off
-(run `eco-r8`): the ECO's setup slack at SS is now +29.0 ps, its worst
-path the base's own (+28.2 ps in the base), and its decode paths lie 51 to
-92 ps above their old slack.
+Both revisions are signed off, and pass their release bars, from one build.
+One `make signoff RECORD=1` in a fresh clone at commit `b649b79`, with
+`build/` an empty folder on a newly provisioned machine, rebuilt the base
+from its RTL to GDS and views and the freeze ECO from the base's routed
+database of the same run, and signed off both (runs `signoff-r8` and
+`eco-r9`, 4 h 38 min on 8 threads). `signoff run --release` then passed on
+both revisions of that build, with every recorded figure compared (run
+`release-r5`). Every recorded figure came out equal to those committed: the
+base's to `signoff-r5`, `signoff-r6` and `signoff-r7`, the ECO's to
+`eco-r8`, and the worst-path tables and layout pictures line for line and
+byte for byte.
 
 | Revision | Sign-off | Release bars | Run | Commit of the figures |
 |---|---|---|---|---|
-| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r3`, at `77ba65b`; the base's run of `release-r4` ended with status 0, but its log was lost with the machine before its verdict was read) | `signoff-r7` (repeats `signoff-r5` and `signoff-r6` figure for figure) | `77ba65b`, from an empty build folder |
-| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r4`) | `eco-r8` | `2fe4583`, on the base of `signoff-r7` |
+| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r5`) | `signoff-r8` (repeats `signoff-r5` to `signoff-r7` figure for figure) | `b649b79`, from an empty build folder |
+| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r5`) | `eco-r9` (repeats `eco-r8` figure for figure) | `b649b79`, from an empty build folder, in the same `make signoff` |
 
-Release 1.1 of both revisions is this state, at commit `c37d7a9`:
-`signoff run --release` passed on the freeze ECO, with its figures compared
-with its record (`runs/release-r4.rst`, `doc/release_notes.rst`). The
-base's design and build are release 1.0's, whose release run passed
-(`release-r3`); its release run at `c37d7a9` has no recorded verdict. Release
-1.0, at commit `77ba65b` (`release-r3`), had the same base and the ECO of
-`eco-r7`. In both revisions the own checks' targets miss the utilization
-and the macro power misses on the all-distinct stream; both misses are
-listed in `signoff/pending`, so `make signoff` ends with an error after both
-sign-offs pass. `doc/release_notes.rst` lists every open item.
+Release 1.2 of both revisions is this state, at commit `b649b79`
+(`doc/release_notes.rst`). In both revisions the own checks' targets miss
+the utilization and the macro power misses on the all-distinct stream; both
+misses are listed in `signoff/pending`, so `make signoff` ends with an error
+after both sign-offs pass. `doc/release_notes.rst` lists every open item.
 
 ![Freeze ECO, new cells marked](runs/eco-r8.png)
 
@@ -59,7 +50,8 @@ The second picture shows the freeze ECO's final layout (`make eco-picture`,
 run `eco-r8`) with its 141 new cells as magenta squares: the register
 block's cells below the store band, one decode cell at the north edge, the
 lanes-active decode beside the lanes' state flops where the spine meets the
-lane band, and each lane's compare, flags and gates beside its regfile.
+lane band, and each lane's compare, flags and gates beside its regfile
+(`make eco-picture` on the build of `eco-r9` wrote it again byte for byte).
 
 ## Targets and results
 
@@ -70,11 +62,11 @@ drop are at SS on the workload, fed at the bump points of
 `signoff/porphyry_feed.toml`. Figures that rest on the macros'
 typical-only views are estimates. The run table is `runs/runs.csv`, and
 each run has a record beside it. The base's figures are those of
-`signoff-r7`, byte for byte those of `signoff-r5` and `signoff-r6`
-(`runs/signoff.csv`); the ECO's are those of `eco-r8`
-(`runs/signoff_eco.csv`).
+`signoff-r8` at `b649b79`, byte for byte those of `signoff-r5` to
+`signoff-r7` (`runs/signoff.csv`); the ECO's are those of `eco-r9` at
+`b649b79`, byte for byte those of `eco-r8` (`runs/signoff_eco.csv`).
 
-| Target | Specification | Base (`signoff-r7`) | Freeze ECO (`eco-r8`) |
+| Target | Specification | Base (`signoff-r8`) | Freeze ECO (`eco-r9`) |
 |---|---|---|---|
 | Bin throughput | 1 bin per lane per cycle | 1.000 on every lane | 1.000 on every lane |
 | core_clk setup | 1.0 GHz at SS | +28.2 ps (SS), +170.4 (TT), +234.1 (FF) | +29.0 ps (SS), +170.6 (TT), +234.1 (FF) |
@@ -101,7 +93,7 @@ each run has a record beside it. The base's figures are those of
 | Wire | | 353,065 um, 551,335 vias | 357,271 um, 554,761 vias |
 | Scan chains | flushed in simulation | 8 chains, longest 901 | 8 chains, longest 908 |
 | Bench coverage | 90% of lines and branches | pass | 98.5% lines, 98.1% branches |
-| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | 28 of 30, 19 of 20 killed (29 of 30 in `release-r4`; two mutants' proofs decide in time in some runs only, `runs/eco-r7.rst`) |
+| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | 29 of 30, 19 of 20 killed in `eco-r9` (28 of 30 in `eco-r8`; two mutants' proofs decide in time in some runs only, `runs/eco-r7.rst`) |
 
 Up to `eco-r7` the ECO's setup margin at SS was +0.3 ps, on its
 lanes-active decode through the base's inverter `_45760_` and an OR4x1 into
@@ -125,8 +117,11 @@ the ECO also passes its frozen-base check and its size goals. Both have
 their hand-off views built by `make views`. Of the own checks, scan shift,
 four-state simulation, crossing skew, the SLVT share and the instance count
 pass, on both revisions. The ten worst paths of each mode and corner are in
-`runs/signoff-r5.rst` for the base (`signoff-r7` printed them again line for
-line) and in `runs/eco-r8.rst` for the ECO.
+`runs/signoff-r5.rst` for the base (`signoff-r7` and `signoff-r8` printed
+them again line for line) and in `runs/eco-r8.rst` for the ECO (`eco-r9`
+printed them again line for line). Both revisions were rebuilt from an
+empty build folder at one commit and passed their release bars there
+(`signoff-r8`, `eco-r9`, `release-r5` at `b649b79`).
 
 Open:
 
@@ -139,13 +134,9 @@ Open:
 - The ECO's sign-off reports `lock` as not applicable, since it runs in
   the patched copy; it includes the same locked limits, and the base's
   sign-off compared the lock.
-- The ECO of `eco-r8` was rebuilt on the base's routed database of the
-  clean rebuild at `77ba65b`, not by a `make signoff` from an empty build
-  folder at its own commit; the base's design inputs are the same. A full
-  clean `make signoff` at `c37d7a9` (`clean-r8`) and the base's release run
-  there were cut off or lost with the machine before their results were
-  read (`runs/release-r4.rst`), so the base's release bars rest on
-  `release-r3` at `77ba65b`.
+- The figures that involve the macros (timing at SS and FF on their pins,
+  power and IR drop) rest on their single typical Liberty view and are
+  estimates.
 
 Known weaknesses of the verification are listed in `doc/verification.rst`.
 
