@@ -18,7 +18,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$
            NUM_CORES=$(NUM_CORES)
 
 .PHONY: eco-picture eco-record-in eco-apply eco-synth eco-netlist eco-route eco-gds eco-synth-stage eco-netlist-stage \
-        eco-route-stage eco-gds-stage eco-base eco-views eco-views-stage eco-scan-shift eco-clock-skew eco-macro-power \
+        eco-route-stage eco-gds-stage eco-base eco-views eco-views-stage eco-scan-shift eco-four-state eco-clock-skew eco-macro-power \
         eco-worst-paths eco-signoff
 
 # Patched copy of the sources
@@ -142,6 +142,11 @@ eco-scan-shift: eco-gds
 eco-clock-skew: eco-gds
 	$(MAKE) --no-print-directory check-clock-skew CLOCK_SKEW_ODB=$(ECO_RESULTS)/6_final.odb
 
+# The four-state simulation on the patched RTL, whose testbench the patches
+# make write FREEZE and stream the frozen group
+eco-four-state: eco-apply
+	FOUR_STATE_ROOT=$(abspath $(ECO_SRC)) WORK_DIR=$(abspath $(ECO_BUILD))/four_state scripts/four_state.sh
+
 # The macro power estimate on the patched RTL: the script reads the RTL,
 # bench and streams beside it, so it runs from a folder that links them from
 # the patched copy
@@ -159,8 +164,8 @@ eco-worst-paths: eco-views
 	@$(MAKE) --no-print-directory worst-paths RESULTS=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) \
 	  PATHS_DIR=$(abspath $(ECO_BUILD))/worst-paths
 
-# Sign-off of the ECO, then the scan shift, the cell targets, the crossing
-# skew and the macro power on its database and RTL, which run even when the
+# Sign-off of the ECO, then the scan shift, the four-state simulation, the
+# cell targets, the crossing skew and the macro power on its database and RTL, which run even when the
 # sign-off fails. RECORD=1 records the run.
 # signoff runs inside the patched copy, because it takes its working folder
 # as the project's root and design.json names the RTL, bench and cases
@@ -189,6 +194,7 @@ eco-signoff: eco-gds
 	  $(if $(RECORD),--record) || echo signoff >> $(ECO_FAILED)
 	$(if $(RECORD),cp $(ECO_SRC)/runs/signoff.csv $(ECO_RECORD) || echo record >> $(ECO_FAILED))
 	$(MAKE) --no-print-directory eco-scan-shift || echo scan-shift >> $(ECO_FAILED)
+	$(MAKE) --no-print-directory eco-four-state || echo four-state >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory targets FINAL_ODB=$(ECO_RESULTS)/6_final.odb || echo targets >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory eco-clock-skew || echo clock-skew >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory eco-macro-power || echo macro-power >> $(ECO_FAILED)

@@ -1,6 +1,6 @@
 diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
---- a/rtl/axi_core_regs.sv	2026-12-21 04:00:11.804773444 +0000
-+++ b/rtl/axi_core_regs.sv	2026-12-21 04:00:20.046409097 +0000
+--- a/rtl/axi_core_regs.sv	2026-12-23 05:56:59.169894682 +0000
++++ b/rtl/axi_core_regs.sv	2026-12-23 05:56:59.179409076 +0000
 @@ -19,6 +19,8 @@
  
    // init path
@@ -110,8 +110,8 @@ diff -ru a/rtl/axi_core_regs.sv b/rtl/axi_core_regs.sv
    always_comb begin
      error_set = '0;
 diff -ru a/rtl/axi_regs.sv b/rtl/axi_regs.sv
---- a/rtl/axi_regs.sv	2026-12-21 04:00:11.804907520 +0000
-+++ b/rtl/axi_regs.sv	2026-12-21 04:00:11.814634409 +0000
+--- a/rtl/axi_regs.sv	2026-12-23 05:56:59.170020849 +0000
++++ b/rtl/axi_regs.sv	2026-12-23 05:56:59.179779561 +0000
 @@ -31,6 +31,8 @@
  
    // core side
@@ -130,7 +130,7 @@ diff -ru a/rtl/axi_regs.sv b/rtl/axi_regs.sv
    endfunction
  
    function automatic logic is_init(input logic [9:0] word);
-@@ -277,6 +279,8 @@
+@@ -290,6 +292,8 @@
      .acknowledge_data(acknowledge_data),
      .in_reset(core_in_reset),
      .slice_qp(slice_qp),
@@ -140,8 +140,8 @@ diff -ru a/rtl/axi_regs.sv b/rtl/axi_regs.sv
      .init_request_address(init_request_address),
      .init_request_values(init_request_values),
 diff -ru a/rtl/porphyry.sv b/rtl/porphyry.sv
---- a/rtl/porphyry.sv	2026-12-21 04:00:11.805547254 +0000
-+++ b/rtl/porphyry.sv	2026-12-21 04:00:11.814936724 +0000
+--- a/rtl/porphyry.sv	2026-12-23 05:56:59.170659817 +0000
++++ b/rtl/porphyry.sv	2026-12-23 05:56:59.180065797 +0000
 @@ -74,6 +74,8 @@
    logic [127:0]            lane_dirty_load_value;
  
@@ -170,8 +170,8 @@ diff -ru a/rtl/porphyry.sv b/rtl/porphyry.sv
      .init_request_address(init_request_address),
      .init_request_values(init_request_values),
 diff -ru a/rtl/update_lane.sv b/rtl/update_lane.sv
---- a/rtl/update_lane.sv	2026-12-21 04:00:11.805911733 +0000
-+++ b/rtl/update_lane.sv	2026-12-21 04:00:15.858127991 +0000
+--- a/rtl/update_lane.sv	2026-12-23 05:56:59.170919835 +0000
++++ b/rtl/update_lane.sv	2026-12-23 05:56:59.180366351 +0000
 @@ -21,6 +21,8 @@
    input  logic         hold,
    input  logic         restore_done,

@@ -207,6 +207,19 @@ module axi_regs #(
               s_axi_rresp <= is_init(address) ? SLVERR : DECERR;
               s_axi_rdata <= '0;
             end
+
+          // Give way to a write while a core reset holds the read off
+          end else if (s_axi_awvalid) begin
+            read_ready <= 1'b0;
+            if (s_axi_wvalid) begin
+              state <= WRITE_ACCEPT;
+              address <= s_axi_awaddr[11:2];
+              access_write <= 1'b1;
+              core_side <= is_core_register(s_axi_awaddr[11:2]) | is_init(s_axi_awaddr[11:2]);
+              write_ready <= 1'b1;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
 

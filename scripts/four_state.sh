@@ -3,7 +3,14 @@
 
 set -u
 cd "$(dirname "$0")/.."
-work=${WORK_DIR:-build/own-checks/four_state}
+work=$(realpath -m "${WORK_DIR:-build/own-checks/four_state}")
+
+# FOUR_STATE_ROOT simulates another tree's design.json, RTL and testbench,
+# such as the freeze ECO's patched copy
+if [ -n "${FOUR_STATE_ROOT:-}" ]; then
+  cd "$FOUR_STATE_ROOT" || { echo "FAIL four_state: no folder $FOUR_STATE_ROOT"; exit 1; }
+  echo "four_state: simulating the tree in $FOUR_STATE_ROOT"
+fi
 
 fail() {
   echo "FAIL four_state: $*"
