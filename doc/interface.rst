@@ -3,10 +3,10 @@ Porphyry-CRE interface
 
 This document gives everything that is seen at the ports and registers of
 ``porphyry``. Every valid/ready port transfers a word in each cycle in which
-both are high at the rising clock edge. Every output is driven from a register.
-Ready and valid outputs are that register ANDed with their domain's
-synchronized reset stages. ``N``
-stands for the parameter ``N_LANES``.
+both are high at the rising clock edge. On the bin and commit ports a valid may
+fall, and its data change, before the transfer. Every output is driven from a
+register. Ready and valid outputs are that register ANDed with their domain's
+synchronized reset stages. ``N`` stands for the parameter ``N_LANES``.
 
 Ports
 -----
@@ -129,17 +129,19 @@ Address  Name          Access Clock      Fields
                                          ``[15:8]`` level_mismatch, bit 8+i for lane *i*
 0x014    ``BINS``      RO     core_clk   bins accepted over all lanes, wraps at 2^32
 0x018    ``COMMANDS``  RO     core_clk   commands completed (dropped ones not counted), wraps
-0x01C    ``COPIED``    RO     core_clk   words moved by copies, each source word counted once,
-                                         wraps at 2^32
+0x01C    ``COPIED``    RO     core_clk   words moved by copies, each source word counted once
+                                         as it is moved, so a read during a copy can show
+                                         part of the copy, wraps at 2^32
 0x400    ``INIT[w]``   WO     core_clk   init word *w* = (address - 0x400) / 4, for w = 0 to 127
 ======== ============= ====== ========== ===================================================
 
 An ``INIT`` write carries the init values of the word's two contexts:
 ``[5:0]`` init value and ``[11:8]`` shift index of the even context, ``[21:16]``
-init value and ``[27:24]`` shift index of the odd context. It writes word *w* of
-``entry[0]`` from the current ``SLICE_QP`` and invalidates ``entry[0]``'s base
-tag. It must carry all four byte strobes; one without them is answered SLVERR
-and changes nothing. A read of the init window returns zero with SLVERR.
+init value and ``[27:24]`` shift index of the odd context. The other data bits
+are ignored. It writes word *w* of ``entry[0]`` from the current ``SLICE_QP``
+and invalidates ``entry[0]``'s base tag. It must carry all four byte strobes;
+one without them is answered SLVERR and changes nothing. A read of the init
+window returns zero with SLVERR.
 
 ``ERROR`` bits are cleared by writing 1, byte strobes honoured. An error event
 in the same cycle as its clear wins, so the bit stays set. A command that is
@@ -147,11 +149,12 @@ both malformed and names an idle lane sets only ``bad_command``. Address bits
 1:0 are ignored.
 
 An access to any other address is answered DECERR and changes nothing. Every
-read answered SLVERR or DECERR returns zero data. The
-register block serves one access at a time. ``s_axi_awready`` and
-``s_axi_wready`` rise together, one cycle after both valids are seen. While
-``s_axi_awvalid`` is high, a read waits, so a write and a read address in the
-same cycle are served write first.
+read answered SLVERR or DECERR returns zero data. The register block serves one
+access at a time. ``s_axi_awready`` and ``s_axi_wready`` rise together, one
+cycle after both valids are seen. A read address that arrives while
+``s_axi_awvalid`` is high waits for the write. A read address that the block
+has already seen while ``s_axi_awvalid`` was low can still be taken in the
+cycle in which ``s_axi_awvalid`` rises.
 
 Where requests meet
 -------------------
@@ -162,16 +165,23 @@ Requests                                         Outcome
 a command and a bin on one lane in one cycle     the bin is taken. A named lane that is not streaming is held
                                                  from the fourth cycle after the command's acceptance, so a
                                                  first bin offered up to three cycles after acceptance can
-                                                 still be taken. The command then sees the lane streaming,
-                                                 releases it and waits until the candidate has drained
+                                                 still be taken. An init write that reaches the core before
+                                                 the holds are raised is written first and delays them until
+                                                 then, so a first bin offered meanwhile is also taken. The
+                                                 command then sees the lane streaming, releases it and waits
+                                                 until the candidate has drained. Before the release the
+                                                 lane's ``bin_ready`` is low for at most two cycles
 init write while a command copies                the init write waits until the command completes, and its
                                                  AXI response waits with it
 init write and command waiting together          the init write goes first
 a restore and a commit of one store              commands run one at a time in port order
 two lanes' ``last`` bins in one cycle            the lower lane's result leaves first
-``res_ready`` low                                results wait in their slots, in order; a lane whose slot
-                                                 is full refuses bins
-a write and a read address in one cycle          the write is served first
+``res_ready`` low                                results wait in their slots, in order, and a lane whose
+                                                 slot is full refuses bins. A result leaves its slot when it
+                                                 enters the output register, so its lane's ``bin_ready`` can
+                                                 be high again from the cycle in which that result appears
+                                                 on ``res_data``
+a write and a read address arriving in one cycle the write is served first
 ================================================ ===========================================================
 
 Resets
@@ -179,7 +189,8 @@ Resets
 
 Both clocks must run while either reset is asserted. A reset is taken at a
 clock edge two to three cycles after the raw input changes, and releases the
-same way.
+same way. A raw reset must stay low for at least two cycles of its own clock.
+A shorter pulse resets either its whole domain or none of it.
 
 ========================= ====================================================================
 Event                     Outcome at the ports
@@ -190,12 +201,13 @@ Event                     Outcome at the ports
                           core-side registers return to their reset values. From one axi cycle
                           after the core's reset edge, the AXI side holds ``s_axi_awready`` and
                           ``s_axi_arready`` low for core-side addresses (0x008 to 0x01C and
-                          the init window). It answers ``ID`` and ``SCRATCH`` normally, and
-                          answers with SLVERR an access that was passed to the core and not
-                          yet answered, or taken in that first axi cycle.
+                          the init window). It answers ``ID`` and ``SCRATCH`` normally, except
+                          that a read behind a core-side write held off this way waits until
+                          that write is served, because it arrives while ``s_axi_awvalid`` is
+                          high. It answers with SLVERR an access that was passed to the core
+                          and not yet answered, or taken in that first axi cycle.
 ``axi_rst_n`` low alone   every AXI ready and valid output is low, ``SCRATCH`` returns to 0,
-                          and an access in progress is dropped without a response. A request
-                          already taken by the core completes there. Lanes, commands and
+                          and an access in progress gets no response. Lanes, commands and
                           results go on.
 ========================= ====================================================================
 
@@ -228,8 +240,8 @@ first bin to its last. To let the write complete, offer no first bin of a new
 candidate until the response has arrived. A ``FREEZE`` read does not wait for
 the lanes. Note that the register block still serves one access at a time, so
 every access issued after a waiting write, a read of ``STATUS`` or ``FREEZE``
-included, waits behind it. An AXI reset drops a waiting write without a
-response, and a core reset answers it with SLVERR and clears ``FREEZE``.
+included, waits behind it. A core reset answers a waiting write with SLVERR
+and clears ``FREEZE``.
 
 The write takes effect at the first core cycle in which no lane is streaming
 or draining.

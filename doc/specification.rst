@@ -211,7 +211,8 @@ idle       after a core reset, no context set
 bound      restored, waiting for the first bin of a candidate
 streaming  from the first accepted bin until ``last`` is accepted
 draining   from the edge that accepts ``last`` until the result slot is filled
-           and the combining word is flushed
+           and the combining word is flushed. The lane is done from cycle 6,
+           counting the acceptance of its ``last`` bin as cycle 0
 done       candidate priced, result slot written
 ========== ==================================================================
 
@@ -233,8 +234,7 @@ Rate and result slot
 The rate accumulator is cleared when the lane is restored and when a ``last``
 bin's sum enters the result slot. Each bin's cost is added in stage 5. A
 ``last`` bin's sum, with the bin's candidate field, enters the lane's result
-slot at the end of cycle 5, and the lane becomes done once its combining word
-is empty.
+slot at the end of cycle 5.
 
 Result order
 ~~~~~~~~~~~~
@@ -375,9 +375,11 @@ cycle, so neither side misses the other.
 
 The core's edge detector resets to "request seen", so a request that was
 already high when a core reset ended is never taken again. A request that the
-AXI side withdraws (by an AXI reset) while the core performs it still completes
-in the core, without an acknowledge, so a later request never receives its
-answer. The core also tells
+AXI side withdraws (by an AXI reset) after the core has taken it still
+completes in the core, without an acknowledge. An init write that waits behind
+a copy has been taken by the core and completes. A ``FREEZE`` write that waits
+for the lanes has not been taken and is dropped. The withdrawn request's answer
+is never given to a later request, which receives its own. The core also tells
 the AXI side that it is in reset (held at least two core cycles), and the AXI
 side answers a request that is cut off by a core reset with SLVERR. Its effect
 may or may not have taken place. The AXI side gates its ready outputs with a
@@ -415,7 +417,7 @@ holds ``bin_ready``, ``res_valid`` and ``cmt_ready`` low. Memory contents are
 kept. While the core is in reset, ``axi_regs`` holds ``s_axi_awready`` and
 ``s_axi_arready`` low for addresses that reach the core. An AXI reset alone
 returns ``ID`` and ``SCRATCH`` logic to its defaults, holds the AXI ready and
-valid outputs low and drops any request, while the lanes keep streaming.
+valid outputs low and withdraws any request, while the lanes keep streaming.
 
 The ``axi_clk`` tree is matched to ``core_clk`` at the registers that cross
 between the domains. The skew is the mean clock arrival of ``axi_clk`` at the
