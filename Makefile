@@ -251,6 +251,7 @@ signoff-base: base-views
 	@status=0; \
 	signoff run signoff/porphyry.toml -D build=$(BUILD) --out build/signoff-full -j 8 $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory power-typical || status=1; \
+	$(MAKE) --no-print-directory power-workload || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
@@ -283,6 +284,12 @@ release:
 power-typical:
 	signoff run signoff/porphyry.toml -D build=$(BUILD) -D power_corner=TT --only power,ir --out build/signoff-power-tt -j 4
 
+# Power and drop at SS over the whole workload, from its first accepted bin to
+# its last result, beside the sign-off's full-load window
+power-workload:
+	signoff run signoff/porphyry.toml -D build=$(BUILD) -D power_from=workload_from_ns -D power_to=workload_to_ns \
+	  --only power,ir --out build/signoff-power-workload -j 4
+
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(VIEWS_DIR)
 
@@ -292,7 +299,7 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS   ?= $(RESULTS)/scan_chains.txt
 CHECKS_DIR     = build/own-checks
 
-.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff signoff-base release power-typical worst-paths FORCE
+.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff signoff-base release power-typical power-workload worst-paths FORCE
 
 scan-shift:
 	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/scan_shift \

@@ -18,7 +18,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$
            NUM_CORES=$(NUM_CORES)
 
 .PHONY: eco-picture eco-record-in eco-apply eco-synth eco-netlist eco-route eco-gds eco-synth-stage eco-netlist-stage \
-        eco-route-stage eco-gds-stage eco-base eco-views eco-views-stage eco-scan-shift eco-four-state eco-clock-skew eco-macro-power \
+        eco-route-stage eco-gds-stage eco-base eco-views eco-views-stage eco-scan-shift eco-four-state eco-clock-skew eco-macro-power eco-power-workload \
         eco-worst-paths eco-signoff
 
 # Patched copy of the sources
@@ -158,6 +158,13 @@ eco-macro-power: eco-apply
 	cp scripts/macro_power.py $(ECO_POWER_ROOT)/scripts/
 	FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(abspath $(ECO_POWER_ROOT))/work python3 $(ECO_POWER_ROOT)/scripts/macro_power.py
 
+# Power and drop at SS over the whole workload, beside the sign-off's
+# full-load window
+eco-power-workload: eco-gds
+	cd $(ECO_SRC) && signoff run $(CURDIR)/signoff/porphyry_eco.toml -D main=$(CURDIR) -D build=$(abspath $(BUILD)) \
+	  -D eco_build=$(abspath $(ECO_BUILD)) -D power_from=workload_from_ns -D power_to=workload_to_ns \
+	  --only power,ir --out $(abspath $(ECO_BUILD))/signoff-power-workload -j 4
+
 # The ten worst setup and hold paths of each mode and corner of the ECO, from
 # its final database and the SPEF of its views
 eco-worst-paths: eco-views
@@ -165,7 +172,8 @@ eco-worst-paths: eco-views
 	  PATHS_DIR=$(abspath $(ECO_BUILD))/worst-paths
 
 # Sign-off of the ECO, then the scan shift, the four-state simulation, the
-# cell targets, the crossing skew and the macro power on its database and RTL, which run even when the
+# cell targets, the crossing skew, the macro power and the whole workload's
+# power on its database and RTL, which run even when the
 # sign-off fails. RECORD=1 records the run.
 # signoff runs inside the patched copy, because it takes its working folder
 # as the project's root and design.json names the RTL, bench and cases
@@ -198,5 +206,6 @@ eco-signoff: eco-gds
 	$(MAKE) --no-print-directory targets FINAL_ODB=$(ECO_RESULTS)/6_final.odb || echo targets >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory eco-clock-skew || echo clock-skew >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory eco-macro-power || echo macro-power >> $(ECO_FAILED)
+	$(MAKE) --no-print-directory eco-power-workload || echo power-workload >> $(ECO_FAILED)
 	@if [ -s $(ECO_FAILED) ]; then echo "FAIL eco-signoff:" $$(cat $(ECO_FAILED)); exit 1; fi
 	@echo "PASS eco-signoff"

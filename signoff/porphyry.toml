@@ -9,16 +9,22 @@ patience = 4
 build = "build/porphyry"
 # power and drop at the slow corner; make signoff adds a typical run
 power_corner = "SS"
+# power and drop at full load, over the workload's longest stretch in which
+# every lane accepts a bin in every cycle; make signoff adds the whole run
+power_from = "full_load_from_ns"
+power_to = "full_load_to_ns"
 
 [files]
 synth = "$build/results/asap7/porphyry/base/1_2_yosys.v"
 odb = "$build/results/asap7/porphyry/base/6_final.odb"
 gds = "$build/results/asap7/porphyry/base/6_final.gds"
 
-# power and drop on the workload, fed at the chip's bumps
+# power and drop at full load on the workload, fed at the chip's bumps
 # (signoff/porphyry_feed.toml, from scripts/feed_points.py)
 [power]
 corner = "$power_corner"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # modes
 [[mode]]

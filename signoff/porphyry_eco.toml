@@ -12,6 +12,8 @@ patience = 4
 main = "give-the-main-checkout-with-D-main"
 build = "$main/build/porphyry"
 eco_build = "$main/build/porphyry-eco"
+power_from = "full_load_from_ns"
+power_to = "full_load_to_ns"
 
 # synth is the ECO synthesis with the base's register names
 [files]
@@ -19,9 +21,13 @@ synth = "$eco_build/results/asap7/porphyry/base/1_2_yosys.v"
 odb = "$eco_build/results/asap7/porphyry/base/6_final.odb"
 gds = "$eco_build/results/asap7/porphyry/base/6_final.gds"
 
-# power and drop at the slow corner, fed at the chip's bumps as in the base
+# power and drop at the slow corner and at full load, over the workload's
+# longest stretch in which every lane accepts a bin in every cycle, fed at
+# the chip's bumps as in the base
 [power]
 corner = "SS"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # the routed base, of which only the ECO's cells and nets may change
 [frozen]
