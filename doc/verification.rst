@@ -54,11 +54,52 @@ errors             malformed commands, idle-lane commands, level mismatch, every
                    register, DECERR and SLVERR, a write and a read in one cycle, a
                    read followed by a write in the next axi cycle
 init_during_copy   init writes issued while a full copy runs
-core_reset         core reset in mid-traffic and mid-copy, offers around it
+core_reset         core reset in mid-traffic and mid-copy, offers around it, and a
+                   read of ``STATUS`` held off by core resets of 1 to 8 and 214
+                   cycles with a write behind it, served first
 axi_reset          AXI reset in mid-traffic, offers and accesses around it
 random             a seeded random mix
 saturation         one candidate long enough to saturate the rate
 ================== ================================================================
+
+Core reset with a read and a write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``core_reset`` run ends with ``core_reset_read_write`` lines, each a core
+reset with a read of ``STATUS`` offered in or after it and a write offered 0
+to 3 axi cycles behind the read. While the reset holds the read off, the
+write must not wait for it:
+
+* a ``SCRATCH`` write behind the read in a 214-cycle reset, which must be
+  taken one axi cycle after its valids and answered during the reset, while
+  the read is served after the release;
+* a ``SLICE_QP`` write in the same place, held off with the read and served
+  before it after the release;
+* ``SLICE_QP`` writes behind reads in resets of 1 to 8 cycles, with the read
+  offered in every axi cycle from the first cycle of the reset to 4 cycles
+  after it, in both phases of ``axi_clk`` and with each of the 4 gaps (304
+  timings).
+
+The bench requires the write to be taken no later than the read whenever
+``s_axi_awvalid`` was high before the read was taken. The ``STATUS`` read
+returns 0 after the reset, since every lane is idle. The short resets write
+the reset value of ``SLICE_QP``, so that a write that the reset cuts off with
+SLVERR leaves the same register as one that completes. The run fails on the
+register block at commit ``4d95e3d`` and passes with the mend of
+``axi_regs`` at commit ``60eeef7``:
+
+================================= =================================================================
+RTL                               ``core_reset`` run
+================================= =================================================================
+``axi_regs`` at ``4d95e3d``       ``BENCH FAIL write 004 of line 501 not taken one axi cycle after
+                                  its valids were seen in cycle 8708`` (cycle 8710). Each line run
+                                  alone in a scratch copy: the ``SCRATCH`` write waits for the
+                                  whole reset, the read goes first in the long ``SLICE_QP`` reset,
+                                  and 100 of the 304 short timings serve the read first, from 2
+                                  of 24 at 1 cycle to 23 of 52 at 8 cycles
+``axi_regs`` at ``60eeef7``       ``BENCH PASS``, 165 pairs served write first and 141 read first,
+                                  every read first taken before or as ``s_axi_awvalid`` rose
+================================= =================================================================
 
 ``tests/cases/distinct.txt`` is not a bench run. It is the all-distinct-context
 stream that the macro power script reads.

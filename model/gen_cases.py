@@ -18,6 +18,10 @@ ALL_LANES = (1 << N_LANES) - 1
 ALL_WORDS = (1 << WORDS) - 1
 SETTLED_ONLY = (ADDRESS_STATUS, ADDRESS_ERROR, ADDRESS_BINS, ADDRESS_COMMANDS, ADDRESS_COPIED)
 
+# A write to ID or SCRATCH offered during a core reset must be answered before
+# the release, so it is offered at least this many cycles before it.
+RESET_ANSWER_CYCLES = 16
+
 
 class Case:
     """One vector file, driven through the plain model and the tag model in lockstep."""
@@ -114,6 +118,34 @@ class Case:
         write_response = self.both("axi_write", write_address, data, strobe)
         self.emit("axi_read_write %03x %08x %d %03x %08x %x %d" % (
             read_address, read_data, read_response, write_address, data, strobe, write_response))
+        return read_data
+
+    def core_reset_read_write(self, cycles, skew, read_delay, gap, read_address, write_address, data, strobe=0xF):
+        # The reset starts skew cycles into an axi cycle, the read read_delay
+        # axi cycles after that cycle, and the write gap axi cycles later.
+        read_cycle = 2 * read_delay - skew
+        write_cycle = read_cycle + 2 * gap
+        if [line for line in self.lines if not line.startswith("#")][-1] != "sync":
+            raise ModelError("%s: core_reset_read_write must follow a sync" % self.name)
+        if read_cycle < 0:
+            raise ModelError("%s: read offered before the reset" % self.name)
+        if read_address == write_address:
+            raise ModelError("%s: read and write of %03x, whose data depend on the order" % (self.name, read_address))
+        if write_address in (ADDRESS_ID, ADDRESS_SCRATCH) and write_cycle + RESET_ANSWER_CYCLES > cycles:
+            raise ModelError("%s: write to %03x too late to be answered in the reset" % (self.name, write_address))
+        if ADDRESS_INIT <= write_address < ADDRESS_INIT + 4 * WORDS or write_address == ADDRESS_ERROR:
+            raise ModelError("%s: write to %03x paired with a read" % (self.name, write_address))
+
+        # reset, then write, then read, as the ports serve them
+        self.both("reset_core", True)
+        self.commands_since_sync = []
+        self.lanes_since_sync = set()
+        self.init_since_sync = False
+        write_response = self.both("axi_write", write_address, data, strobe)
+        read_data, read_response = self.read_settled(read_address)
+        self.emit("core_reset_read_write %d %d %d %d %03x %08x %d %03x %08x %x %d" % (
+            cycles, skew, read_delay, gap, read_address, read_data, read_response, write_address, data, strobe,
+            write_response))
         return read_data
 
     def read_settled(self, address):
@@ -1003,8 +1035,39 @@ def case_core_reset():
         case.cand(lane, syntax.candidate(150, 0, lane))
     case.sync()
     read_counters(case)
+
+    reset_read_write(case)
+    case.sync()
+    read_counters(case)
     case.sync()
     return case
+
+
+def reset_read_write(case):
+    # The read of STATUS is held off while the core is in reset, and the
+    # write offered behind it must not wait for it.
+    case.comment("SCRATCH write behind a STATUS read held off by a long core reset")
+    case.core_reset_read_write(214, 1, 7, 2, ADDRESS_STATUS, ADDRESS_SCRATCH, 0x7E57A11F)
+    case.axi_read(ADDRESS_SCRATCH)
+    case.sync()
+    case.comment("SLICE_QP write behind a STATUS read, both held off until the release")
+    case.core_reset_read_write(214, 1, 7, 2, ADDRESS_STATUS, ADDRESS_SLICE_QP, 0x0000002D)
+    case.axi_read(ADDRESS_SLICE_QP)
+    case.sync()
+
+    # Offer the read from the first cycle of the reset until the register
+    # block has surely left it, 4 cycles after the release, in both phases of
+    # axi_clk. Write the reset value of SLICE_QP, so that a write that the
+    # reset cuts off leaves the register as one that completes.
+    case.comment("short core resets, the read offered from the reset's first cycle to 4 cycles after it")
+    for cycles in range(1, 9):
+        for position in range(cycles + 5):
+            skew = position % 2
+            for gap in range(4):
+                case.core_reset_read_write(cycles, skew, (position + skew) // 2, gap, ADDRESS_STATUS,
+                                           ADDRESS_SLICE_QP, 0x00000020)
+                case.sync()
+    case.axi_read(ADDRESS_SLICE_QP)
 
 
 # AXI reset

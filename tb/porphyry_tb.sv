@@ -98,6 +98,10 @@ module porphyry_tb;
     bit address_done;
     bit data_done;
     Access partner;
+    bit ordered;
+    bit offered;
+    int seen_cycle = -1;
+    int taken_cycle = -1;
     bit paired;
     bit after_read;
     int delay;
@@ -261,6 +265,16 @@ module porphyry_tb;
   int axi_resets = 0;
   int axi_resets_exercised = 0;
   int reset_results = 0;
+
+  // Core reset with a read and a write
+  int staged_reset_cycle = -1;
+  int staged_reset_length = 0;
+  int staged_reset_line = 0;
+  Access ordered_write = null;
+  Access order_read = null;
+  Access order_write = null;
+  int orders_write_first = 0;
+  int orders_read_first = 0;
 
   // Counters
   int bins_accepted = 0;
@@ -578,6 +592,43 @@ module porphyry_tb;
         assert_axi_reset(number + 1);
       end
 
+      "core_reset_read_write": begin
+        Access request = new;
+        Access partner = new;
+        int skew;
+        expect_words(12);
+        if (axi_busy() || axi_queue.size() != 0)
+          fail("core_reset_read_write reached while an AXI access is open");
+        staged_reset_length = decimal(words[1]);
+        if (staged_reset_length < 1)
+          fail("core_reset_read_write needs at least one cycle of reset");
+        skew = decimal(words[2]);
+        request.line = number + 1;
+        request.write = 1'b0;
+        request.ordered = 1'b1;
+        request.delay = decimal(words[3]);
+        request.address = axi_address(words[5]);
+        request.data = hex_word(words[6]);
+        request.response = hex_word(words[7]);
+        partner.line = number + 1;
+        partner.write = 1'b1;
+        partner.ordered = 1'b1;
+        partner.delay = request.delay + decimal(words[4]);
+        partner.address = axi_address(words[8]);
+        partner.data = hex_word(words[9]);
+        partner.strobe = hex_word(words[10]);
+        partner.response = hex_word(words[11]);
+        request.partner = partner;
+        axi_queue.push_back(request);
+        ordered_write = partner;
+
+        // count from the first core cycle of an axi cycle, where the AXI master drives
+        staged_reset_line = number + 1;
+        staged_reset_cycle = (axi_clk ? cycle : cycle + 1) + skew;
+        if (staged_reset_cycle == cycle)
+          start_staged_reset();
+      end
+
       default: fail({"unknown operation '", words[0], "'"});
     endcase
   endfunction
@@ -621,12 +672,24 @@ module porphyry_tb;
       read_access.unchecked = 1'b1;
   endfunction
 
+  function automatic void start_staged_reset();
+    core_reset_left = staged_reset_length;
+    staged_reset_cycle = -1;
+    assert_core_reset(staged_reset_line);
+  endfunction
+
   // Drop everything issued before a core reset
   function automatic void release_core_reset();
     core_rst_n = 1'b1;
     core_reset_mode = 1'b0;
     if (first_reset)
       return;
+
+    // ID and SCRATCH are served normally while the core is in reset
+    if (ordered_write != null && !core_register(ordered_write.address) && write_access == ordered_write)
+      fail($sformatf("write %h of line %0d not answered during the core reset", ordered_write.address,
+                     ordered_write.line));
+    ordered_write = null;
     for (int lane = 0; lane < N_LANES; lane++) begin
       lane_queue[lane].clear();
       current[lane] = null;
@@ -666,6 +729,8 @@ module porphyry_tb;
       accesses_dropped++;
     write_access = null;
     read_access = null;
+    order_read = null;
+    order_write = null;
     accesses_dropped += axi_queue.size();
     axi_queue.delete();
     s_axi_awvalid = 1'b0;
@@ -746,6 +811,8 @@ module porphyry_tb;
     end
     if (idle_left > 0)
       idle_left--;
+    if (staged_reset_cycle == cycle)
+      start_staged_reset();
     if (first_reset && core_reset_left == 0 && axi_reset_left == 0)
       first_reset = 1'b0;
 
@@ -761,7 +828,8 @@ module porphyry_tb;
       end
     end
 
-    while (!finishing && !sync_waiting && idle_left == 0 && core_reset_left == 0 && axi_reset_left == 0) begin
+    while (!finishing && !sync_waiting && idle_left == 0 && core_reset_left == 0 && axi_reset_left == 0 &&
+           staged_reset_cycle < 0) begin
       if (next_line < lines.size()) begin
         execute_line(next_line);
         next_line++;
@@ -891,6 +959,10 @@ module porphyry_tb;
           write_access = next.partner;
         else if (next.partner != null)
           read_access = next.partner;
+        if (next.ordered) begin
+          order_read = next;
+          order_write = next.partner;
+        end
       end else if (inject_kind != 0) begin
         read_access = new;
         read_access.line = reset_line;
@@ -914,15 +986,21 @@ module porphyry_tb;
         s_axi_awvalid = !write_access.address_done;
         s_axi_wvalid = !write_access.data_done;
         s_axi_bready = 1'b1;
+        write_access.offered = 1'b1;
         s_axi_awaddr = write_access.address;
         s_axi_wdata = write_access.data;
         s_axi_wstrb = write_access.strobe;
       end
     end
     if (read_access != null) begin
-      s_axi_arvalid = !read_access.address_done;
-      s_axi_rready = 1'b1;
-      s_axi_araddr = read_access.address;
+      if (read_access.delay > 0) begin
+        read_access.delay--;
+      end else begin
+        s_axi_arvalid = !read_access.address_done;
+        s_axi_rready = 1'b1;
+        s_axi_araddr = read_access.address;
+        read_access.offered = 1'b1;
+      end
     end
 
     // Change the buses whose valid is low, as AXI allows
@@ -1209,6 +1287,53 @@ module porphyry_tb;
     end
   endfunction
 
+  // Order of a core_reset_read_write pair, judged at each axi edge before
+  // its handshakes are booked. A read that the slave took in the edge at
+  // which s_axi_awvalid was first seen high counts as taken first.
+  function automatic void check_order();
+    bit write_taken;
+    if (order_read == null)
+      return;
+    if (order_write.seen_cycle < 0 && write_access == order_write && s_axi_awvalid)
+      order_write.seen_cycle = cycle;
+    write_taken = (order_write.address_done || (write_access == order_write && s_axi_awvalid && s_axi_awready)) &&
+                  (order_write.data_done || (write_access == order_write && s_axi_wvalid && s_axi_wready));
+    if (write_taken && order_write.taken_cycle < 0)
+      order_write.taken_cycle = cycle;
+
+    if (order_read.taken_cycle < 0 && read_access == order_read && s_axi_arvalid && s_axi_arready) begin
+      order_read.taken_cycle = cycle;
+      if (order_write.seen_cycle >= 0 && order_write.seen_cycle < cycle && !write_taken)
+        fail($sformatf("read %h of line %0d taken before the write %h, whose valids were seen from cycle %0d",
+                       order_read.address, order_read.line, order_write.address, order_write.seen_cycle));
+      if (!write_taken)
+        order_write.after_read = 1'b1;
+    end
+
+    // the slave takes a write of its own registers one axi cycle after its valids
+    if (!core_register(order_write.address) && !order_write.after_read && !write_taken &&
+        order_write.seen_cycle >= 0 && cycle >= order_write.seen_cycle + 2)
+      fail($sformatf("write %h of line %0d not taken one axi cycle after its valids were seen in cycle %0d",
+                     order_write.address, order_write.line, order_write.seen_cycle));
+  endfunction
+
+  function automatic void note_order();
+    string first = "write";
+    if (order_read == null || read_access == order_read || write_access == order_write)
+      return;
+    if (order_write.after_read) begin
+      first = "read";
+      orders_read_first++;
+    end else begin
+      orders_write_first++;
+    end
+    $display("[%0d] line %0d read %h taken in cycle %0d, write %h in cycle %0d (valids from cycle %0d), %s first",
+             cycle, order_read.line, order_read.address, order_read.taken_cycle, order_write.address,
+             order_write.taken_cycle, order_write.seen_cycle, first);
+    order_read = null;
+    order_write = null;
+  endfunction
+
   // AXI responses
   function automatic void finish_access(Access access, logic [1:0] response, logic [31:0] data);
     string kind = "read";
@@ -1254,6 +1379,7 @@ module porphyry_tb;
       else if (!read_access.address_done)
         fail($sformatf("read response before the read of line %0d was complete", read_access.line));
     end
+    check_order();
     if (failed)
       return;
 
@@ -1300,6 +1426,7 @@ module porphyry_tb;
         read_access.address_done = 1'b1;
       end
     end
+    note_order();
   endfunction
 
   // Reset exercise
@@ -1319,10 +1446,10 @@ module porphyry_tb;
       track_core_reset();
       if (axi_clk)
         track_axi_reset();
-      if (!core_rst_n && core_low_edges < CORE_REFUSE_EDGE) begin
-        if (write_access != null)
+      if (core_low_edges > 0 && core_low_edges + core_high_edges < CORE_REFUSE_EDGE) begin
+        if (write_access != null && write_access.offered)
           write_access.core_cut = write_access.core_cut || write_access.address > 12'h007;
-        if (read_access != null)
+        if (read_access != null && read_access.offered)
           read_access.core_cut = read_access.core_cut || read_access.address > 12'h007;
       end
       note_reset_offers();
@@ -1360,6 +1487,10 @@ module porphyry_tb;
       if (races_first == 0 || races_after == 0)
         fail($sformatf("all %0d races went the same way", races_issued));
     end
+    if (orders_write_first + orders_read_first != 0)
+      $display("core reset reads and writes: %0d served write first, %0d read first", orders_write_first,
+               orders_read_first);
+
     if (failed)
       return;
     for (int lane = 0; lane < N_LANES; lane++) begin
