@@ -40,7 +40,8 @@ its clock, as AXI and the interface allow. It has 12 runs, each ending
 Run                What it covers
 ================== ================================================================
 workload           every lane streaming with restores and commits between
-                   candidates; prints ``FIGURE lane_bins_per_cycle``
+                   candidates; prints ``FIGURE lane_bins_per_cycle`` and the
+                   full-load window, and fails without 100 cycles of full load
 hazards            same-context bins at distances 1 to 4, the other context of the
                    same word, runs on one word, idle gaps of 0 to 5 cycles, and
                    races between a restore and a lane's first bin
@@ -61,6 +62,37 @@ axi_reset          AXI reset in mid-traffic, offers and accesses around it
 random             a seeded random mix
 saturation         one candidate long enough to saturate the rate
 ================== ================================================================
+
+Full-load window
+~~~~~~~~~~~~~~~~
+
+Power is signed off at the stated throughput, so the ``workload`` run finds
+the longest stretch of consecutive cycles in which every lane accepts a bin
+of a candidate (``bin_valid`` and ``bin_ready`` high on all 8 lanes) and
+prints it as figures. A cycle runs from one rising edge of ``core_clk`` to the
+next, and its bins are taken at the later edge, so the window starts at the
+edge before the stretch's first accepting edge and ends at its last. A power
+window over ``[full_load_from_ns, full_load_to_ns]`` therefore holds exactly
+``full_load_cycles`` clock periods. ``workload_from_ns`` and
+``workload_to_ns`` bound the window of the macro power script, from the cycle
+of the first accepted bin to the edge that takes the last result. The run
+fails if the stretch is shorter than 100 cycles.
+
+================================ ===========
+Figure                           ``workload``
+================================ ===========
+``full_load_cycles``             302
+``full_load_from_ns``            4352.500
+``full_load_to_ns``              4654.500
+``workload_from_ns``             2090.500
+``workload_to_ns``               17012.500
+================================ ===========
+
+The stretch lies in the first candidate round at level 1, after the restore
+of every lane from ``entry[1]``, where all eight candidates start in the
+same cycle and the shortest has 302 bins. Note that the lane pipeline runs
+up to five cycles behind acceptance, so the first cycles of the window still
+fill the pipeline, and the last bins' regfile writes fall after it.
 
 Core reset with a read and a write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,6 +10,7 @@ module porphyry_tb;
   localparam int RESULT_LATENCY = 7;
   localparam int CORE_REFUSE_EDGE = 7;
   localparam int TAIL_CYCLES = 16;
+  localparam int FULL_LOAD_CYCLES = 100;
   localparam logic [31:0] SLICE_QP_RESET = 32'd32;
   localparam logic [15:0] PROBE_BIN = 16'h0000;
   localparam logic [1:0] OKAY = 2'd0;
@@ -275,6 +276,16 @@ module porphyry_tb;
   Access order_write = null;
   int orders_write_first = 0;
   int orders_read_first = 0;
+
+  // Full load
+  real edge_ns = 0.0;
+  int load_run = 0;
+  real load_run_from_ns = 0.0;
+  int load_best = 0;
+  real load_from_ns = 0.0;
+  real load_to_ns = 0.0;
+  real first_bin_ns = -1.0;
+  real last_result_ns = -1.0;
 
   // Counters
   int bins_accepted = 0;
@@ -1080,6 +1091,38 @@ module porphyry_tb;
       axi_live = 1'b1;
   endfunction
 
+  // Longest stretch of cycles in which every lane accepts a bin of a
+  // candidate. A cycle runs from one rising edge to the next, and its bins are
+  // taken at the later one, so a stretch spans from the edge before its first
+  // accepting edge to its last.
+  function automatic void track_load();
+    real previous_ns = edge_ns;
+    bit every = 1'b1;
+    bit some = 1'b0;
+    edge_ns = $realtime;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      bit taken = bin_valid[lane] && bin_ready[lane] && lane_busy[lane] && !offer_probe[lane];
+      every = every && taken;
+      some = some || taken;
+    end
+    if (some && first_bin_ns < 0.0)
+      first_bin_ns = previous_ns;
+    if (res_valid && res_ready && core_live)
+      last_result_ns = edge_ns;
+    if (!every) begin
+      load_run = 0;
+      return;
+    end
+    if (load_run == 0)
+      load_run_from_ns = previous_ns;
+    load_run++;
+    if (load_run > load_best) begin
+      load_best = load_run;
+      load_from_ns = load_run_from_ns;
+      load_to_ns = edge_ns;
+    end
+  endfunction
+
   // Port rules
   function automatic bit lane_may_accept(int lane);
     return bound[lane] || (restoring[lane] && cycle >= last_cycle[lane] + REBIND_CYCLES);
@@ -1454,6 +1497,7 @@ module porphyry_tb;
       end
       note_reset_offers();
       check_core_ports();
+      track_load();
       take_results();
       take_bins();
       take_commands();
@@ -1491,6 +1535,17 @@ module porphyry_tb;
       $display("core reset reads and writes: %0d served write first, %0d read first", orders_write_first,
                orders_read_first);
 
+    // Power is judged over the full-load stretch, so the workload must have one.
+    if (test_name == "workload") begin
+      $display("FIGURE full_load_cycles %0d", load_best);
+      $display("FIGURE full_load_from_ns %0.3f", load_from_ns);
+      $display("FIGURE full_load_to_ns %0.3f", load_to_ns);
+      $display("FIGURE workload_from_ns %0.3f", first_bin_ns);
+      $display("FIGURE workload_to_ns %0.3f", last_result_ns);
+      if (load_best < FULL_LOAD_CYCLES)
+        fail($sformatf("longest stretch with every lane accepting a bin is %0d cycles, %0d needed for the power window",
+                       load_best, FULL_LOAD_CYCLES));
+    end
     if (failed)
       return;
     for (int lane = 0; lane < N_LANES; lane++) begin
