@@ -137,6 +137,7 @@ class Case:
             raise ModelError("%s: write to %03x paired with a read" % (self.name, write_address))
 
         # reset, then write, then read, as the ports serve them
+        self.check_short_reset(cycles)
         self.both("reset_core", True)
         self.commands_since_sync = []
         self.lanes_since_sync = set()
@@ -263,7 +264,16 @@ class Case:
     def res_hold(self, cycles):
         self.emit("res_hold %d" % cycles)
 
+    def check_short_reset(self, cycles):
+        # A pulse of one cycle may or may not reset the core, so both outcomes must agree.
+        probe = copy.deepcopy(self.model)
+        probe.reset_core(clean=True)
+        if cycles < 2 and model_state(probe) != model_state(self.model):
+            raise ModelError("%s: a core reset of %d cycle leaves the core out of its reset state" % (
+                self.name, cycles))
+
     def core_reset(self, cycles, clean):
+        self.check_short_reset(cycles)
         self.emit("core_reset %d" % cycles)
         self.both("reset_core", clean)
         self.commands_since_sync = []
@@ -1053,12 +1063,14 @@ def reset_read_write(case):
     case.comment("SLICE_QP write behind a STATUS read, both held off until the release")
     case.core_reset_read_write(214, 1, 7, 2, ADDRESS_STATUS, ADDRESS_SLICE_QP, 0x0000002D)
     case.axi_read(ADDRESS_SLICE_QP)
+    case.axi_write(ADDRESS_SLICE_QP, 0x00000020)
     case.sync()
 
     # Offer the read from the first cycle of the reset until the register
     # block has surely left it, 4 cycles after the release, in both phases of
-    # axi_clk. Write the reset value of SLICE_QP, so that a write that the
-    # reset cuts off leaves the register as one that completes.
+    # axi_clk. Every register is at its reset value first and SLICE_QP is
+    # written with it, so the registers are the same whether or not a
+    # one-cycle pulse resets the core and whether or not a write is cut off.
     case.comment("short core resets, the read offered from the reset's first cycle to 4 cycles after it")
     for cycles in range(1, 9):
         for position in range(cycles + 5):

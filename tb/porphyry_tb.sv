@@ -1067,7 +1067,10 @@ module porphyry_tb;
       core_high_edges++;
     end
     position = core_low_edges + core_high_edges;
-    core_window = core_low_edges > 0 && position >= 3 && core_high_edges <= 2;
+
+    // A pulse of one cycle may reset the whole core or none of it, so the
+    // ports are not checked around it.
+    core_window = core_low_edges > 1 && position >= 3 && core_high_edges <= 2;
 
     // The AXI side learns of a core reset through an axi_clk register, so
     // core-side addresses are refused only from the seventh edge, and an
