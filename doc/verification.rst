@@ -248,6 +248,13 @@ each write issued behind the lanes waited (6 to 632 cycles in ``slices``).
 each frozen section, so ``COPIED`` also checks that a frozen bin sets no
 dirty bit.
 
+The patched ``core_reset`` run keeps the base's reads and writes around core
+resets ahead of its ``FREEZE`` section, with the same vectors. It fails at
+line 501 on the ECO revision built with ``eco/rtl.patch`` of commit
+``4d95e3d`` (``SCRATCH`` write not taken one axi cycle after its valids, cycle
+8710), and passes with the ``eco/rtl.patch`` of commit ``60eeef7``, which
+carries the mend of ``axi_regs``.
+
 All 12 runs pass on the patched RTL, and the base bench passes on the base
 RTL. The new checks were seen to fail on these copies:
 

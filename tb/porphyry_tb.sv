@@ -697,7 +697,7 @@ module porphyry_tb;
       return;
 
     // ID and SCRATCH are served normally while the core is in reset
-    if (ordered_write != null && !core_register(ordered_write.address) && write_access == ordered_write)
+    if (ordered_write != null && ordered_write.address <= 12'h007 && write_access == ordered_write)
       fail($sformatf("write %h of line %0d not answered during the core reset", ordered_write.address,
                      ordered_write.line));
     ordered_write = null;
@@ -1333,6 +1333,23 @@ module porphyry_tb;
     end
   endfunction
 
+  // AXI responses
+  function automatic void finish_access(Access access, logic [1:0] response, logic [31:0] data);
+    string kind = "read";
+    string what;
+    bit tolerated = access.core_cut && response == SLVERR;
+    if (access.write)
+      kind = "write";
+    what = $sformatf("%s %h of line %0d", kind, access.address, access.line);
+    if (!access.unchecked && !tolerated) begin
+      if (response != access.response)
+        fail($sformatf("%s answered %0d, expected %0d", what, response, access.response));
+      if (!access.write && access.response != DECERR && data != access.data)
+        fail($sformatf("%s returned %h, expected %h", what, data, access.data));
+    end
+    accesses_checked++;
+  endfunction
+
   // Order of a core_reset_read_write pair, judged at each axi edge before
   // its handshakes are booked. A read that the slave took in the edge at
   // which s_axi_awvalid was first seen high counts as taken first.
@@ -1357,7 +1374,7 @@ module porphyry_tb;
     end
 
     // the slave takes a write of its own registers one axi cycle after its valids
-    if (!core_register(order_write.address) && !order_write.after_read && !write_taken &&
+    if (order_write.address <= 12'h007 && !order_write.after_read && !write_taken &&
         order_write.seen_cycle >= 0 && cycle >= order_write.seen_cycle + 2)
       fail($sformatf("write %h of line %0d not taken one axi cycle after its valids were seen in cycle %0d",
                      order_write.address, order_write.line, order_write.seen_cycle));
@@ -1380,23 +1397,7 @@ module porphyry_tb;
     order_write = null;
   endfunction
 
-  // AXI responses
-  function automatic void finish_access(Access access, logic [1:0] response, logic [31:0] data);
-    string kind = "read";
-    string what;
-    bit tolerated = access.core_cut && response == SLVERR;
-    if (access.write)
-      kind = "write";
-    what = $sformatf("%s %h of line %0d", kind, access.address, access.line);
-    if (!access.unchecked && !tolerated) begin
-      if (response != access.response)
-        fail($sformatf("%s answered %0d, expected %0d", what, response, access.response));
-      if (!access.write && access.response != DECERR && data != access.data)
-        fail($sformatf("%s returned %h, expected %h", what, data, access.data));
-    end
-    accesses_checked++;
-  endfunction
-
+  // AXI handshakes
   function automatic void take_axi();
     if (!axi_live)
       return;
