@@ -266,9 +266,11 @@ class Case:
 
     def check_short_reset(self, cycles):
         # A pulse of one cycle may or may not reset the core, so both outcomes must agree.
+        if cycles >= 2:
+            return
         probe = copy.deepcopy(self.model)
         probe.reset_core(clean=True)
-        if cycles < 2 and model_state(probe) != model_state(self.model):
+        if model_state(probe) != model_state(self.model):
             raise ModelError("%s: a core reset of %d cycle leaves the core out of its reset state" % (
                 self.name, cycles))
 
