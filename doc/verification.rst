@@ -158,6 +158,13 @@ proved equivalent and replaced. In the earlier run the tool set one more
 control mutant aside by its rule for macro pins, and in the current run that
 same mutant survives (see below).
 
+With the core reset reads and writes in the bench and the mend of
+``axi_regs`` of commit ``60eeef7``, the check (``--only coverage,mutants`` on 4
+threads) gave 98.1% of lines and 98.1% of branches, 28 of 30 mutants over all
+modules and 20 of 20 in control logic. The two survivors are the rate clear
+on ``last`` and the copy read enable of lane 7 (both described below), and the
+command mask loaded while idle was proved equivalent in that run.
+
 The write-address register of ``axi_regs`` reloaded while a read is accepted
 (``state[1]`` stuck at 0 in the address load) is now caught by the ``errors``
 run. It survived because the bench never offered a write while the register
