@@ -116,22 +116,7 @@ The bench requires the write to be taken no later than the read whenever
 ``s_axi_awvalid`` was high before the read was taken. The ``STATUS`` read
 returns 0 after the reset, since every lane is idle. The short resets write
 the reset value of ``SLICE_QP``, so that a write that the reset cuts off with
-SLVERR leaves the same register as one that completes. The run fails on the
-register block at commit ``4d95e3d`` and passes with the mend of
-``axi_regs`` at commit ``60eeef7``:
-
-================================= =================================================================
-RTL                               ``core_reset`` run
-================================= =================================================================
-``axi_regs`` at ``4d95e3d``       ``BENCH FAIL write 004 of line 501 not taken one axi cycle after
-                                  its valids were seen in cycle 8708`` (cycle 8710). Each line run
-                                  alone in a scratch copy: the ``SCRATCH`` write waits for the
-                                  whole reset, the read goes first in the long ``SLICE_QP`` reset,
-                                  and 100 of the 304 short timings serve the read first, from 2
-                                  of 24 at 1 cycle to 23 of 52 at 8 cycles
-``axi_regs`` at ``60eeef7``       ``BENCH PASS``, 165 pairs served write first and 141 read first,
-                                  every read first taken before or as ``s_axi_awvalid`` rose
-================================= =================================================================
+SLVERR leaves the same register as one that completes.
 
 ``tests/cases/distinct.txt`` is not a bench run. It is the all-distinct-context
 stream that the macro power script reads.
@@ -256,11 +241,7 @@ each frozen section, so ``COPIED`` also checks that a frozen bin sets no
 dirty bit.
 
 The patched ``core_reset`` run keeps the base's reads and writes around core
-resets ahead of its ``FREEZE`` section, with the same vectors. It fails at
-line 501 on the ECO revision built with ``eco/rtl.patch`` of commit
-``4d95e3d`` (``SCRATCH`` write not taken one axi cycle after its valids, cycle
-8710), and passes with the ``eco/rtl.patch`` of commit ``60eeef7``, which
-carries the mend of ``axi_regs``.
+resets ahead of its ``FREEZE`` section, with the same vectors.
 
 All 12 runs pass on the patched RTL, and the base bench passes on the base
 RTL. The new checks were seen to fail on these copies:
