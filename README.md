@@ -151,12 +151,12 @@ Known weaknesses of the verification are listed in `doc/verification.rst`.
 | `make place` | synthesis, floorplan and global placement into `build/porphyry/` |
 | `make cts`, `make grt`, `make route`, `make gds` | the later stages, each from the saved database of the one before |
 | `make views` | the hand-off views of both revisions: the base's (`make base-views`) and the freeze ECO's (`make eco-views`) |
-| `make signoff` | rebuilds the base to GDS and views and runs `signoff` on every check, the typical-corner power, the own checks and the worst paths; beside it, builds the freeze ECO on the base's routed database, signs it off with its own checks and reports its worst paths; with `RECORD=1` both runs are recorded, and `runs/signoff.csv` and `runs/signoff_eco.csv` are written anew |
+| `make signoff` | rebuilds the base to GDS and views and runs `signoff` on every check, the typical-corner and whole-workload power, the own checks and the worst paths; beside it, builds the freeze ECO on the base's routed database, signs it off with its own checks and reports its worst paths; with `RECORD=1` both runs are recorded, and `runs/signoff.csv` and `runs/signoff_eco.csv` are written anew |
 | `make closure` | the repair stage on the routed database (threshold-voltage swaps, and buffering with a routing round only where swaps do not suffice) |
-| `make eco-gds`, `make eco-views`, `make eco-signoff` | the freeze ECO: patched RTL, resynthesis, netlist change on the routed base, routing round, GDS, views and its own sign-off (`signoff/porphyry_eco.toml`), then its scan shift, targets, crossing skew (`make eco-clock-skew`) and macro power (`make eco-macro-power`) |
+| `make eco-gds`, `make eco-views`, `make eco-signoff` | the freeze ECO: patched RTL, resynthesis, netlist change on the routed base, routing round, GDS, views and its own sign-off (`signoff/porphyry_eco.toml`), then its scan shift, four-state simulation of the patched RTL (`make eco-four-state`), targets, crossing skew (`make eco-clock-skew`), macro power (`make eco-macro-power`) and the whole workload's power and drop (`make eco-power-workload`) |
 | `make eco-worst-paths` | the ten worst setup and hold paths of each mode and corner of the ECO |
 | `make eco-picture` | the ECO's final layout with its new cells marked |
-| `make power-typical`, `make worst-paths` | power and drop at TT beside sign-off's SS; the ten worst setup and hold paths of each mode and corner |
+| `make power-typical`, `make power-workload`, `make worst-paths` | power and drop at TT beside sign-off's SS; power and drop at SS over the whole workload beside sign-off's full-load window; the ten worst setup and hold paths of each mode and corner |
 | `make release` | `signoff run --release` on both revisions |
 | `make own-checks` | the project's own checks: scan shift, four-state simulation, targets, macro power, crossing skew |
 | `make picture` | the layout picture of the placed design |
