@@ -284,11 +284,12 @@ release:
 power-typical:
 	signoff run signoff/porphyry.toml -D build=$(BUILD) -D power_corner=TT --only power,ir --out build/signoff-power-tt -j 4
 
-# Power and drop at SS over the whole workload, from its first accepted bin to
-# its last result, beside the sign-off's full-load window
+# Power at SS over the whole workload, from its first accepted bin to
+# its last result, beside the full-load window of the sign-off. The drop is
+# judged at full load only, where signoff/pending lists it.
 power-workload:
 	signoff run signoff/porphyry.toml -D build=$(BUILD) -D power_from=workload_from_ns -D power_to=workload_to_ns \
-	  --only power,ir --out build/signoff-power-workload -j 4
+	  --only power --out build/signoff-power-workload -j 4
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(VIEWS_DIR)

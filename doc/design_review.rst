@@ -25,7 +25,8 @@ No. Failing case                                                 Severity Fix   
                                                                           stage ahead, so one 2-input gate lands on the loop.          built
 4   Macro clock pins charge 2.69 mW per port clocked every       high     A clock gate on each macro clock pin, read skip, write       macro power script on ``workload``
     cycle, far above the budgets the grid was sized from.                 combining, paced copies, and a grid sized from the larger    and on an all-distinct stream
-                                                                          of budget and Liberty figure.                                (``make signoff``)
+                                                                          of budget and Liberty figure.                                (``make signoff``); sign-off power
+                                                                                                                                       and ir at full load (``grid-r2``)
 5   Scan flops have no reset pin, and an asynchronously          medium   Every flop has a synchronous reset, ``reset_sync`` brings    bench ``core_reset``, ``axi_reset``
     asserted reset reaches the domain between edges.                      assertion and release to a clock edge, and every ready
                                                                           output is gated by the synchronized reset.

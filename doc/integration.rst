@@ -221,8 +221,8 @@ Reset alone      Effect
                  core-side addresses, and answers SLVERR to an access that the reset cuts
                  off. In the ECO revision ``FREEZE`` is cleared.
 ``axi_rst_n``    The AXI ready and valid outputs are low, ``SCRATCH`` returns to 0 and an
-                 access in progress is dropped without a response. Lanes, commands and
-                 results go on.
+                 access in progress gets no response. Lanes, commands and results go
+                 on.
 ================ ==========================================================================
 
 Scan
@@ -334,7 +334,22 @@ VSS        (29.75, 28.75) um              50 um    12
 
 The sign-off feeds each net at the strap points under these pads
 (``signoff/porphyry_feed.toml``, written by ``scripts/feed_points.py``) and
-judges the static drop against 2% at SS. A coarser array, or a bump that
+judges the static drop against 2% at SS at full load, over the workload's
+longest stretch in which every lane accepts a bin in every cycle. Plan the
+chip's supply for the full-load power below, not for the whole workload's.
+
+=================================== ========= ==========================
+Load, at SS (estimates)              Power     Static drop, VDD and VSS
+=================================== ========= ==========================
+full load, 302 cycles of workload    38.67 mW  2.82% and 2.76%, missed
+whole workload                       28.06 mW  not judged
+=================================== ========= ==========================
+
+These figures come from run ``grid-r2``, on the routed base with the mended
+register block before its closure stage. The drop at full load exceeds the
+2% limit at the regfiles and is an open item. On the all-distinct context
+stream the regfiles alone draw about 49 mW (6.13 mW each), so a chip that
+streams such contexts must allow for more. A coarser array, or a bump that
 misses the straps, raises the drop, and the grid was sized for this array
 (the specification, section Power grid). The drop inside the block comes on
 top of the chip's drop to the bumps. The drop and power figures rest on the
@@ -371,5 +386,10 @@ freeze ECO   run ``eco-r9`` at ``b649b79``, on    ``SIGNOFF PASS``: setup at SS 
                                                   on the all-distinct stream are listed misses.
 ============ ==================================== ==================================================
 
-The figures of both revisions are given in the project README, section
-Targets and results, and in the run records named there.
+The table gives the last signed-off state, at commit ``b649b79``, with
+the register block before its mend and power judged over the whole
+workload. The current design, with the mended register block and the
+full-load power window, is not signed off in either revision: its base was
+routed (run ``route-n8-r6``), and its closure stage was stopped with
+routing markers. The figures of both revisions are given in the project
+README, section Targets and results, and in the run records named there.

@@ -1,6 +1,26 @@
 Porphyry-CRE release notes
 ==========================
 
+Changes after release 1.2
+-------------------------
+
+These changes are not released, because the current design has no
+sign-off verdict in either revision (README, section Status).
+
+1. The register block's access state machine lets a write whose address
+   arrives behind a read that a core reset holds off be taken first, so a
+   ``SCRATCH`` write is answered during the reset and a core-side write is
+   served before the read after the release (``rtl/axi_regs.sv``,
+   ``eco/rtl.patch``). The ``core_reset`` bench run checks it.
+2. Power and static drop are judged at full load, over the workload's
+   longest stretch in which every lane accepts a bin in every cycle. The
+   drop there is 2.82% on VDD and 2.76% on VSS at SS against 2%
+   (``runs/grid-r2.rst``), an open item in ``signoff/pending``.
+3. The ECO's sign-off runs the four-state simulation on its patched RTL,
+   with ``FREEZE`` written and the frozen group streamed.
+4. The interface and specification state twelve more rules of lanes,
+   commands, resets and the register block.
+
 Release 1.2
 -----------
 

@@ -683,9 +683,15 @@ narrow strap of each net must lie fully over them wherever the macro stands,
 so the pitch plus the narrow width must not exceed 8.26 um, which 7.2 um
 meets.
 
-Applied to the routed layout of run ``route-n8-r3`` in a scratch session, the
-grid drops 1.39% on VDD and 1.58% on VSS at SS (26.4 mW on the workload),
-against 2% (run ``grid-r1``). The stacks above V5 are spread to a cut pitch of 0.114 um, because
+The drop is judged at full load, over the workload's longest stretch in
+which every lane accepts a bin in every cycle. There the block draws
+38.67 mW at SS, and the grid drops 2.82% on VDD and 2.76% on VSS, so it
+misses the 2% limit (run ``grid-r2``). The worst nodes are the regfiles.
+Each is fed by one strap of each net over its width, and that strap carries
+the regfile's current from the spine rows, since the macro has no rows.
+Within M8 and M9 the densest grid (straps at 6.0 um pitch with 1.0 um gaps
+and 0.23 um M8 rails) still drops 2.48% and 2.67%. Meeting 2% needs more
+metal over the regfiles or a denser bump array. The stacks above V5 are spread to a cut pitch of 0.114 um, because
 the vias that the grid generator places by default break the V6 and V8 spacing
 rules. Note that the drop figures rest on the macros' typical-only views, so
 they are estimates.

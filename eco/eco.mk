@@ -158,12 +158,12 @@ eco-macro-power: eco-apply
 	cp scripts/macro_power.py $(ECO_POWER_ROOT)/scripts/
 	FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(abspath $(ECO_POWER_ROOT))/work python3 $(ECO_POWER_ROOT)/scripts/macro_power.py
 
-# Power and drop at SS over the whole workload, beside the sign-off's
+# Power at SS over the whole workload, beside the sign-off's
 # full-load window
 eco-power-workload: eco-gds
 	cd $(ECO_SRC) && signoff run $(CURDIR)/signoff/porphyry_eco.toml -D main=$(CURDIR) -D build=$(abspath $(BUILD)) \
 	  -D eco_build=$(abspath $(ECO_BUILD)) -D power_from=workload_from_ns -D power_to=workload_to_ns \
-	  --only power,ir --out $(abspath $(ECO_BUILD))/signoff-power-workload -j 4
+	  --only power --out $(abspath $(ECO_BUILD))/signoff-power-workload -j 4
 
 # The ten worst setup and hold paths of each mode and corner of the ECO, from
 # its final database and the SPEF of its views
@@ -187,12 +187,14 @@ ECO_FAILED = $(abspath $(ECO_BUILD))/signoff_failed.txt
 
 # The ECO's record, runs/signoff.csv of the patched copy, is kept in this
 # repository as runs/signoff_eco.csv: it is copied in before each run, and
-# out again after a recorded one.
+# out again after a recorded one. The open items of signoff/pending are
+# copied in with it, since the patched copy has no signoff/ of its own.
 ECO_RECORD = runs/signoff_eco.csv
 
 eco-record-in:
-	@mkdir -p $(ECO_SRC)/runs
+	@mkdir -p $(ECO_SRC)/runs $(ECO_SRC)/signoff
 	@if [ -f $(ECO_RECORD) ]; then cp $(ECO_RECORD) $(ECO_SRC)/runs/signoff.csv; fi
+	@cp signoff/pending $(ECO_SRC)/signoff/pending
 
 eco-signoff: eco-gds
 	@rm -f $(ECO_FAILED)

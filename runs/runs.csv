@@ -36,3 +36,5 @@ release-r4,c37d7a9,release bars on both revisions (ECO SIGNOFF PASS; base verdic
 signoff-r8,b649b79,base rebuilt from an empty build folder by make signoff of both revisions on a new machine (SIGNOFF PASS; figures equal),8,52783,28.2,0,11.5,0,0,23781,55.8,signoff-r8.rst
 eco-r9,b649b79,freeze ECO rebuilt on signoff-r8 in the same make signoff (SIGNOFF PASS; figures equal to eco-r8),8,52924,29.0,0,14.9,0,0,23781,55.9,eco-r9.rst
 release-r5,b649b79,release bars on both revisions of the clean rebuild (SIGNOFF PASS; SIGNOFF PASS),8,52783 and 52924,28.2 and 29.0,0,11.5 and 14.9,0,0,23781,55.8 and 55.9,release-r5.rst
+route-n8-r6,cea9a63,detailed route of the base with the mended axi_regs (closure routing round stopped with markers),8,not counted,17.8,0,13.3,0,0 after detailed route,23781,not counted,route-n8-r6.rst
+grid-r2,9391db7,power and drop at full load on route-n8-r6 before closure (FAIL ir 2.82% VDD 2.76% VSS),8,not counted,not run,not run,not run,0,not run,23781,not counted,grid-r2.rst

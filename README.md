@@ -21,22 +21,31 @@ cells in light blue, flops dark blue and clock cells orange.
 
 ## Status
 
-Both revisions are signed off, and pass their release bars, from one build.
-One `make signoff RECORD=1` in a fresh clone at commit `b649b79`, with
-`build/` an empty folder on a newly provisioned machine, rebuilt the base
-from its RTL to GDS and views and the freeze ECO from the base's routed
-database of the same run, and signed off both (runs `signoff-r8` and
-`eco-r9`, 4 h 38 min on 8 threads). `signoff run --release` then passed on
-both revisions of that build, with every recorded figure compared (run
-`release-r5`). Every recorded figure came out equal to those committed: the
-base's to `signoff-r5`, `signoff-r6` and `signoff-r7`, the ECO's to
-`eco-r8`, and the worst-path tables and layout pictures line for line and
-byte for byte.
+The current design is not signed off. It mends the register block, whose
+access state machine kept a core-side read that a core reset held off and
+made a write behind it wait for the whole reset (`rtl/axi_regs.sv`, with
+`eco/rtl.patch` regenerated for the ECO revision), and both sign-offs now
+judge power and static drop at full load, over the workload's longest
+stretch in which every lane accepts a bin in every cycle. The base with
+the mended RTL was routed with no marker (run `route-n8-r6` at commit
+`cea9a63`), but the routing round of its closure stage did not converge
+and was stopped, so neither revision of the current design has GDS, views
+or a sign-off verdict. On that routed database, before closure, the static
+drop at full load is 2.82% on VDD and 2.76% on VSS at SS against 2%
+(38.67 mW, run `grid-r2`), which is listed in `signoff/pending` for both
+revisions.
+
+The figures below are those of the last signed-off state, commit
+`b649b79`, with the register block before the mend and power judged over
+the whole workload. One `make signoff RECORD=1` in a fresh clone at that
+commit rebuilt both revisions from an empty build folder and signed them
+off (runs `signoff-r8` and `eco-r9`), and `signoff run --release` passed on
+both (run `release-r5`).
 
 | Revision | Sign-off | Release bars | Run | Commit of the figures |
 |---|---|---|---|---|
-| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r5`) | `signoff-r8` (repeats `signoff-r5` to `signoff-r7` figure for figure) | `b649b79`, from an empty build folder |
-| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r5`) | `eco-r9` (repeats `eco-r8` figure for figure) | `b649b79`, from an empty build folder, in the same `make signoff` |
+| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r5`) | `signoff-r8` | `b649b79`, before the mend |
+| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r5`) | `eco-r9` | `b649b79`, before the mend |
 
 Release 1.2 of both revisions is this state, at commit `b649b79`
 (`doc/release_notes.rst`). In both revisions the own checks' targets miss
@@ -58,8 +67,9 @@ lane band, and each lane's compare, flags and gates beside its regfile
 Timing, power, drop and the routing, DRC and LVS results are sign-off's.
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 8 ps hold
 uncertainty, with parasitics extracted from the routed layout. Power and
-drop are at SS on the workload, fed at the bump points of
-`signoff/porphyry_feed.toml`. Figures that rest on the macros'
+drop are at SS, fed at the bump points of `signoff/porphyry_feed.toml`, on
+the whole workload at `b649b79` and at full load in the current sign-off
+configuration. Figures that rest on the macros'
 typical-only views are estimates. The run table is `runs/runs.csv`, and
 each run has a record beside it. The base's figures are those of
 `signoff-r8` at `b649b79`, byte for byte those of `signoff-r5` to
@@ -80,8 +90,8 @@ each run has a record beside it. The base's figures are those of
 | Cells added, moved | at most 150, at most 400 | | 141 (21 flops), 0 |
 | Port-register skew | 50 ps core_clk, 100 ps axi_clk | 17.6 ps core_clk at SS | 17.4 ps core_clk at SS |
 | core_clk to axi_clk skew | within 30 ps at SS | +6.5 ps (`check-clock-skew`) | +5.5 ps (`make eco-clock-skew`) |
-| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.57% at SS; 1.37% and 1.46% at TT | VDD 1.42%, VSS 1.57% at SS |
-| Power | | 26.46 mW on the workload at SS, 11.25 mW of it in macros, 3.41 mW leakage; 28.92 mW at TT (estimates) | 26.50 mW at SS (estimate) |
+| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.57% at SS on the whole workload; 1.37% and 1.46% at TT. At full load on the mended base (`grid-r2`, before closure): VDD 2.82%, VSS 2.76% at SS, missed, see `signoff/pending` | VDD 1.42%, VSS 1.57% at SS on the whole workload; full load not run |
+| Power | | 26.46 mW on the whole workload at SS, 11.25 mW of it in macros, 3.41 mW leakage; 28.92 mW at TT (estimates). At full load on the mended base (`grid-r2`): 38.67 mW at SS, 18.6 mW of it in the regfiles; 28.06 mW on its whole workload | 26.50 mW at SS on the whole workload (estimate) |
 | Outline | 1.4:1, 56% utilization, fixed at RTL freeze | core 182.358 x 130.410 um, die 184.518 x 132.570 um (24,461.6 um2) | the same |
 | Utilization of the layout | 56% to 65% | 55.8%: below, see `signoff/pending` | 55.9%: below |
 | Instances | about 50,000 | 52,783 with taps and macros, without 64,296 fill and decap cells | 52,924 |
@@ -95,19 +105,17 @@ each run has a record beside it. The base's figures are those of
 | Bench coverage | 90% of lines and branches | pass | 98.5% lines, 98.1% branches |
 | Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | 29 of 30, 19 of 20 killed in `eco-r9` (28 of 30 in `eco-r8`; two mutants' proofs decide in time in some runs only, `runs/eco-r7.rst`) |
 
-Up to `eco-r7` the ECO's setup margin at SS was +0.3 ps, on its
-lanes-active decode through the base's inverter `_45760_` and an OR4x1 into
-the base's `u_context_init` decode (`runs/eco-r5.rst`); an OR4x2 read
--9.5 ps on the same wires. Since `eco-r8` the decode takes the lanes'
-`QN` into an AND4x1 for each four lanes and a NAND2x2, all beside the state
-flops, and the slowest lane's path through it has +92.4 ps
-(`runs/eco-r8.rst`).
-
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its
-vectors, the two Murphi models, the RTL of every unit at 8 lanes, the
-self-checking testbench (12 runs), the constraints of both modes, and the
+Closed at the current commit: the specification and interface, the
+reference model and its vectors, the two Murphi models, the RTL of every
+unit at 8 lanes with the mended register block, the self-checking testbench
+(12 runs, passing on both revisions' RTL, its core reset reads and writes
+failing on the register block of `b649b79`, `runs/core-reset-order.rst`),
+and the four-state simulation of the ECO's patched RTL with `FREEZE` written
+and the frozen group streamed, which `make eco-signoff` now runs (passed,
+1,095 cycles with no unknown control output). Closed at `b649b79`, before
+the mend: the constraints of both modes, and the
 flow from synthesis to GDS and hand-off views on the designed floorplan, with
 scan chains stitched, the crossing skew matched, a closure stage on the
 routed database and a power grid fed at bumps. Both revisions pass sign-off
@@ -115,8 +123,9 @@ from one `make signoff`: setup and hold in both modes at every corner,
 slew, routing, DRC, LVS, equivalence, gate-level simulation and IR drop;
 the ECO also passes its frozen-base check and its size goals. Both have
 their hand-off views built by `make views`. Of the own checks, scan shift,
-four-state simulation, crossing skew, the SLVT share and the instance count
-pass, on both revisions. The ten worst paths of each mode and corner are in
+crossing skew, the SLVT share and the instance count pass on both
+revisions, and the four-state simulation on the base (at `b649b79` it was
+not run on the ECO's RTL). The ten worst paths of each mode and corner are in
 `runs/signoff-r5.rst` for the base (`signoff-r7` and `signoff-r8` printed
 them again line for line) and in `runs/eco-r8.rst` for the ECO (`eco-r9`
 printed them again line for line). Both revisions were rebuilt from an
@@ -125,6 +134,16 @@ empty build folder at one commit and passed their release bars there
 
 Open:
 
+- The current design, with the mended register block, is not signed off:
+  the closure stage's routing round of its base left markers and was
+  stopped (`runs/route-n8-r6.rst`), so it has no GDS, views, sign-off or
+  release run in either revision. The figures above are those of
+  `b649b79`.
+- Static drop at full load misses 2%: 2.82% on VDD and 2.76% on VSS at SS
+  on the mended base's routed database before closure, worst at the
+  regfiles, and no grid within M8 and M9 under the 50 um bump array meets
+  it (2.48% and 2.67% at best, `runs/grid-r2.rst`, `signoff/pending`). The
+  ECO's drop at full load was not run.
 - Utilization is 55.8% of the core in the base and 55.9% in the ECO, under
   the 56% that the frozen outline was computed for (`signoff/pending`).
 - The all-distinct context stream misses the macro power budget in both
@@ -153,10 +172,10 @@ Known weaknesses of the verification are listed in `doc/verification.rst`.
 | `make views` | the hand-off views of both revisions: the base's (`make base-views`) and the freeze ECO's (`make eco-views`) |
 | `make signoff` | rebuilds the base to GDS and views and runs `signoff` on every check, the typical-corner and whole-workload power, the own checks and the worst paths; beside it, builds the freeze ECO on the base's routed database, signs it off with its own checks and reports its worst paths; with `RECORD=1` both runs are recorded, and `runs/signoff.csv` and `runs/signoff_eco.csv` are written anew |
 | `make closure` | the repair stage on the routed database (threshold-voltage swaps, and buffering with a routing round only where swaps do not suffice) |
-| `make eco-gds`, `make eco-views`, `make eco-signoff` | the freeze ECO: patched RTL, resynthesis, netlist change on the routed base, routing round, GDS, views and its own sign-off (`signoff/porphyry_eco.toml`), then its scan shift, four-state simulation of the patched RTL (`make eco-four-state`), targets, crossing skew (`make eco-clock-skew`), macro power (`make eco-macro-power`) and the whole workload's power and drop (`make eco-power-workload`) |
+| `make eco-gds`, `make eco-views`, `make eco-signoff` | the freeze ECO: patched RTL, resynthesis, netlist change on the routed base, routing round, GDS, views and its own sign-off (`signoff/porphyry_eco.toml`), then its scan shift, four-state simulation of the patched RTL (`make eco-four-state`), targets, crossing skew (`make eco-clock-skew`), macro power (`make eco-macro-power`) and the whole workload's power (`make eco-power-workload`) |
 | `make eco-worst-paths` | the ten worst setup and hold paths of each mode and corner of the ECO |
 | `make eco-picture` | the ECO's final layout with its new cells marked |
-| `make power-typical`, `make power-workload`, `make worst-paths` | power and drop at TT beside sign-off's SS; power and drop at SS over the whole workload beside sign-off's full-load window; the ten worst setup and hold paths of each mode and corner |
+| `make power-typical`, `make power-workload`, `make worst-paths` | power and drop at TT beside sign-off's SS; power at SS over the whole workload beside sign-off's full-load window; the ten worst setup and hold paths of each mode and corner |
 | `make release` | `signoff run --release` on both revisions |
 | `make own-checks` | the project's own checks: scan shift, four-state simulation, targets, macro power, crossing skew |
 | `make picture` | the layout picture of the placed design |
