@@ -192,7 +192,9 @@ commit `aa9502a`, where global placement alone took 8.6 minutes against 5.3,
 20.9 minutes at commit `c0d4a43`, which runs the placed design's checks side
 by side instead of one after another (about 3 minutes saved), with another
 flow run's placement and clock tree beside it on the machine, and 19.0
-minutes (1,141 s) at commit `e74a462`, within the 20 minutes aimed at. No
+minutes (1,141 s) at commit `e74a462`, within the 20 minutes aimed at.
+At commit `84ac302` it took 25.2 minutes, with a full flow run on 8
+threads beside it on the machine. No
 check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
