@@ -56,9 +56,12 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Swap threshold voltages in place first
-# A cell of the same footprint keeps the routing as it is. The setup margin
-# covers the gap between this extraction and sign-off's.
-repair_timing -setup -setup_margin 15 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+# A threshold voltage swap keeps every pin where it was, so the routing stays
+# as it is. The move sequence holds the repair to that move: with the
+# footprint match alone it also sizes cells up, whose pins move, and each such
+# net then goes through a routing round. The setup margin covers the gap
+# between this extraction and sign-off's.
+repair_timing -setup -setup_margin 15 -sequence vt_swap -match_cell_footprint -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal -verbose
 
 # Swap the driver of each net over the slew limit to its SLVT twin
