@@ -47,24 +47,42 @@ def main():
     patched = registers(arguments.patched)
     print(f"rename_registers: {len(base)} registers in the base, {len(patched)} in the patched netlist")
 
-    # Size the second index of each two-index array of the base
+    # Size both indices of each two-index array of the base
     width = defaultdict(int)
+    rows = defaultdict(int)
     for name in base:
         match = FLAT.match(name)
         if match:
             width[match.group(1)] = max(width[match.group(1)], int(match.group(3)) + 1)
+            rows[match.group(1)] = max(rows[match.group(1)], int(match.group(2)) + 1)
 
     # Find the arrays that the patched synthesis flattened
     # The two syntheses name an unpacked array differently. The base keeps
-    # older[i][j], and the patched one gives older[0][8*i+j] for the same flop.
+    # older[i][j], and the patched one numbers the array's bits in order and
+    # cuts them into words of equal size: older[0][8*i+j] when it makes one
+    # word of the 64 bits, older[k][m] with 8*i+j = 32*k+m when it makes two.
     # An array is taken as flattened when a second index passes the base's
     # width, and then every register of it is renamed.
     flattened = set()
     for name in patched:
         match = FLAT.match(name)
-        if match and match.group(1) in width and match.group(2) == "0" \
+        if match and match.group(1) in width \
                 and int(match.group(3)) >= width[match.group(1)] and name not in base:
             flattened.add(match.group(1))
+
+    # Size the words of each flattened array: the base's bits over the
+    # patched array's word count
+    word = {}
+    for array in flattened:
+        words = 0
+        for name in patched:
+            match = FLAT.match(name)
+            if match and match.group(1) == array:
+                words = max(words, int(match.group(2)) + 1)
+        bits = rows[array] * width[array]
+        if bits % words:
+            fail(f"{array} has {words} words in the patched netlist, which do not divide the base's {bits} bits")
+        word[array] = bits // words
 
     # Map each register of a flattened array to its base name
     renames = {}
@@ -73,13 +91,13 @@ def main():
         if not match or match.group(1) not in flattened:
             continue
         array, outer, inner = match.group(1), int(match.group(2)), int(match.group(3))
-        if outer != 0:
-            fail(f"{name} lies in a flattened array but its first index is not 0")
-        row, column = divmod(inner, width[array])
+        if inner >= word[array]:
+            fail(f"{name} lies past the {word[array]}-bit words of its flattened array")
+        row, column = divmod(outer * word[array] + inner, width[array])
         renames[name] = f"{array}[{row}][{column}]"
     for array in sorted(flattened):
         count = sum(1 for name in renames if name.startswith(array + "["))
-        print(f"rename_registers: {array} flattened, {count} registers mapped")
+        print(f"rename_registers: {array} flattened in {word[array]}-bit words, {count} registers mapped")
 
     # Prove the mapping one-to-one and onto base registers
     targets = defaultdict(list)
