@@ -500,15 +500,24 @@ foreach bit {0 1 2 3 8} name {freeze_group[0] freeze_group[1] freeze_group[2] fr
     set hold_n($strobe) [gate AO21x1 [unique eco_freeze_hold_n] [list A1 $freeze_take A2 $strobe_net B $reset] $core_reference]
   }
   set data_net [odb::dbNet_create $block [unique eco_freeze_next]]
-  # Each FREEZE flop drives a compare in all eight lanes, over the die: an
-  # x1 output left 0.65 ns of slew and 51 fF against 0.32 ns and 46 fF
-  # (eco-r4), and x4 meets both without a buffer.
+  # Each FREEZE flop is x4: at x1, its net to the compares of all eight
+  # lanes left 0.65 ns of slew and 51 fF against 0.32 ns and 46 fF.
   set flop [scan_flop "u_axi_regs.u_core.$name\$_SDFFE_PP0P_" $data_net $core_reference x4]
   set next [gate OAI22x1 [$data_net getName] [list A1 $load_n($strobe) A2 [qn "u_axi_regs.write_data\[$bit\]"] \
     B1 $hold_n($strobe) B2 [pin_net $flop QN]] $core_reference]
   lappend freeze_bits $bit [pin_net $flop QN]
 }
 set freeze_group_qn [lrange [dict values $freeze_bits] 0 3]
+
+# The group bits reach the lanes' compares, along the south edge, through a
+# buffer among the lanes: from the flop by the register block alone, the
+# far compare's input had 0.326 ns of slew at SS against 0.32.
+set lane_loops [lmap lane $lanes {register "g_lane\[$lane\].u_lane.fwd_sel"}]
+set lane_centre [nearest_to_centroid $lane_loops]
+set freeze_group_lanes {}
+foreach qn $freeze_group_qn {
+  lappend freeze_group_lanes [gate BUFx4 [unique eco_freeze_group_lanes] [list A $qn] $lane_centre]
+}
 set freeze_enable [gate INVx4 u_axi_regs.u_core.freeze_enable [list A [dict get $freeze_bits 8]] $core_reference]
 puts "eco: FREEZE register added"
 
@@ -625,6 +634,33 @@ proc port_net {name} {
   return $net
 }
 
+# The net that drives an output port, ahead of its output buffer and any
+# hold buffers
+proc port_driver_net {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port eq "NULL"} {
+    error "eco: no port $name"
+  }
+  set net [$port getNet]
+  set buffered 0
+  while {1} {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} {
+      error "eco: [$net getName] has [llength $drivers] drivers"
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [pin_net $inst A]
+    set buffered 1
+  }
+  if {!$buffered} {
+    error "eco: port $name has no output buffer"
+  }
+  return $net
+}
+
 set axi_reference [register u_axi_regs.core_side]
 set port_words {}
 foreach port {s_axi_awaddr s_axi_araddr} {
@@ -641,10 +677,20 @@ set aw_valid [port_net s_axi_awvalid]
 set aw_idle [gate INVx1 [unique eco_awvalid_n] [list A $aw_valid] $axi_reference]
 set side_word [gate AO33x2 [unique eco_core_side_word] [list A1 $aw_valid A2 [port_net s_axi_wvalid] A3 [lindex $port_words 0] \
   B1 $aw_idle B2 [port_net s_axi_arvalid] B3 [lindex $port_words 1]] $axi_reference]
+# The bridge loads core_side in IDLE (state[0]), and in READ_ACCEPT
+# (state[2]) when a read that has not been taken gives way to a write. The
+# write's term of side_word is the only one with s_axi_awvalid high.
+# Equivalence compares states that are not one-hot too, and synthesis lets
+# READ_ACCEPT win over IDLE in core_side's mux.
+set read_fire_n [gate NAND2x2 [unique eco_read_fire_n] [list A [port_driver_net s_axi_arready] \
+  B [port_net s_axi_arvalid]] $axi_reference]
+set side_load [gate AO32x1 [unique eco_core_side_load] [list A1 [true_net "u_axi_regs.state\[2\]" $axi_reference] \
+  A2 $read_fire_n A3 $aw_valid B1 [true_net "u_axi_regs.state\[0\]" $axi_reference] \
+  B2 [qn "u_axi_regs.state\[2\]"]] $axi_reference]
 set core_side [register u_axi_regs.core_side]
 set old [pin_net $core_side D]
 [$core_side findITerm D] disconnect
-set side_next [gate AO31x2 [unique eco_core_side_next] [list A1 $side_word A2 [true_net "u_axi_regs.state\[0\]" $axi_reference] \
+set side_next [gate AO31x2 [unique eco_core_side_next] [list A1 $side_word A2 $side_load \
   A3 [qn u_axi_reset.reset] B $old] $axi_reference]
 [$core_side findITerm D] connect $side_next
 puts "eco: core register range widened"
@@ -654,7 +700,7 @@ foreach lane $lanes {
   set prefix "g_lane\[$lane\].u_lane"
   set loop [register $prefix.fwd_sel]
   set compare {}
-  foreach bit {0 1 2 3} group_qn $freeze_group_qn {
+  foreach bit {0 1 2 3} group_qn $freeze_group_lanes {
     lappend compare [gate XOR2x1 [unique eco_lane${lane}_match] [list A [find_net "$prefix.read_ctx\[$bit\]"] B $group_qn] $loop]
   }
   set read_frozen [gate AND5x1 [escaped $prefix.read_frozen] [list A [lindex $compare 0] B [lindex $compare 1] \

@@ -114,12 +114,9 @@ proc route_globally {active boxes} {
 set boxes {}
 if {[info exists ::env(ECO_NEW_CELLS)]} {
   foreach inst [$block getInsts] {
-    foreach pattern $::env(ECO_NEW_CELLS) {
-      if {[string match $pattern [$inst getName]]} {
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        break
-      }
+    if {[new_cell [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 } else {
@@ -134,7 +131,7 @@ if {[info exists ::env(ECO_NEW_CELLS)]} {
 set routed [dict create]
 source $::env(FASTROUTE_TCL)
 
-# Markers of the router's report: a list of {box nets}
+# Markers of the router's report: a list of {box nets cells}
 proc read_markers {report} {
   global block
   set units [$block getDbUnitsPerMicron]
@@ -144,18 +141,35 @@ proc read_markers {report} {
   }
   set channel [open $report]
   set nets {}
+  set cells {}
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       set nets [regexp -all -inline {net:(\S+)} $sources]
       set nets [lmap {all name} $nets {set name}]
+      set cells [regexp -all -inline {inst:(\S+)} $sources]
+      set cells [lmap {all name} $cells {string map {\\ {}} $name}]
     } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
       set box [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $units)}}]
-      lappend markers [list $box $nets]
+      lappend markers [list $box $nets $cells]
       set nets {}
+      set cells {}
     }
   }
   close $channel
   return $markers
+}
+
+# A cell that the ECO added, by the patterns of ECO_NEW_CELLS
+proc new_cell {name} {
+  if {![info exists ::env(ECO_NEW_CELLS)]} {
+    return 0
+  }
+  foreach pattern $::env(ECO_NEW_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Route the nets of the round among the kept wires
@@ -244,23 +258,29 @@ while {1} {
   if {[llength $markers] == 0 || $round >= $repair_rounds} {
     break
   }
-  # A marker that names a net which this stage routed has every signal net
-  # that it names routed again, kept clock wires among them: a new wire's
-  # end beside a kept clock leaf is mended only when the leaf's wire may move
-  # too (eco-r3). The frozen clock tree is its cells, places and sinks, not
-  # its wires. A marker that names only nets which the stage did not route
-  # lies on wires of the base and is left as it is: in eco-r3 these were
-  # clock trunks beside supply rails, held by the router to the double
-  # spacing of the clock's non-default rule, which sign-off's routing check
-  # passes.
+  # A marker that names a net which this stage routed, or a cell that the
+  # ECO added, has every signal net that it names routed again, kept clock
+  # wires among them: a new wire's end beside a kept clock leaf is mended
+  # only when the leaf's wire may move too (eco-r3), and so is a kept clock
+  # leaf's wire over a new cell. The frozen clock tree is its cells, places
+  # and sinks, not its wires. A marker that names only nets which the stage
+  # did not route, and no new cell, lies on wires of the base and is left as
+  # it is: in eco-r3 these were clock trunks beside supply rails, held by the
+  # router to the double spacing of the clock's non-default rule, which
+  # sign-off's routing check passes.
   incr round
   set active [dict create]
   set boxes {}
   set kept_markers 0
   foreach marker $markers {
-    lassign $marker box names
+    lassign $marker box names cells
     set own {}
     set ours 0
+    foreach cell $cells {
+      if {[new_cell $cell]} {
+        set ours 1
+      }
+    }
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
