@@ -109,6 +109,19 @@ proc route_globally {active boxes} {
   puts "eco_route: guides cleared on $cleared nets, kept on $kept nets beside the changes, [dict size $active] nets to route"
 }
 
+# A cell that the ECO added, by the patterns of ECO_NEW_CELLS
+proc new_cell {name} {
+  if {![info exists ::env(ECO_NEW_CELLS)]} {
+    return 0
+  }
+  foreach pattern $::env(ECO_NEW_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Boxes of the new cells, or of every cell of the rerouted nets where the new
 # cells are not named
 set boxes {}
@@ -157,19 +170,6 @@ proc read_markers {report} {
   }
   close $channel
   return $markers
-}
-
-# A cell that the ECO added, by the patterns of ECO_NEW_CELLS
-proc new_cell {name} {
-  if {![info exists ::env(ECO_NEW_CELLS)]} {
-    return 0
-  }
-  foreach pattern $::env(ECO_NEW_CELLS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Route the nets of the round among the kept wires
