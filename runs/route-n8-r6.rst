@@ -48,3 +48,9 @@ layout picture was made of this build.
 
 The power and drop study of ``runs/grid-r2.rst`` ran on this build's
 routed database before its closure stage.
+
+The repair's cause was found afterwards: matching footprints only, the
+in-place repair also sized one cell up, whose pins moved, and that sent
+nets to the routing round. With the repair held to threshold-voltage swaps
+(commit ``97c70c6``) the same routed database closed with 17 swaps and no
+net to reroute (``runs/signoff-r9.rst``).

@@ -38,3 +38,5 @@ eco-r9,b649b79,freeze ECO rebuilt on signoff-r8 in the same make signoff (SIGNOF
 release-r5,b649b79,release bars on both revisions of the clean rebuild (SIGNOFF PASS; SIGNOFF PASS),8,52783 and 52924,28.2 and 29.0,0,11.5 and 14.9,0,0,23781,55.8 and 55.9,release-r5.rst
 route-n8-r6,cea9a63,detailed route of the base with the mended axi_regs (closure routing round stopped with markers),8,not counted,17.8,0,13.3,0,0 after detailed route,23781,not counted,route-n8-r6.rst
 grid-r2,9391db7,power and drop at full load on route-n8-r6 before closure (FAIL ir 2.82% VDD 2.76% VSS),8,not counted,not run,not run,not run,0,not run,23781,not counted,grid-r2.rst
+signoff-r9,f050924,base with the mended axi_regs rebuilt from an empty build folder by make signoff on a new machine (SIGNOFF OPEN; ir at full load open),8,51887,30.4,0,13.3,0,0,23781,55.6,signoff-r9.rst
+eco-r10,f050924,freeze ECO on signoff-r9 in the same make signoff (SIGNOFF FAIL: equiv rtl routing lvs electrical; ir open),8,52029,4.3,0,6.5,0,2 router shorts,23781,55.7,eco-r10.rst
