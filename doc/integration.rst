@@ -6,8 +6,8 @@ multi-type-tree search evaluates. Each of eight update lanes holds one
 candidate's context set in a two-port 128x64 regfile and prices its bins, and
 a version manager keeps the entry and best context sets of six tree levels
 in twelve single-port 128x64 stores. The block is one flat level,
-``porphyry``, built on ASAP7 at 1.0 GHz, with 20 SRAM macros and 52,783
-instances besides fill and decap in run ``signoff-r5``.
+``porphyry``, built on ASAP7 at 1.0 GHz, with 20 SRAM macros and 51,887
+instances besides fill and decap in run ``signoff-r10``.
 
 You receive the block in two revisions.
 
@@ -58,7 +58,7 @@ The scan chain order is not copied with the views. The flow writes it to
 
 For the ECO revision, ``make eco-gds`` builds the final database in
 ``build/porphyry-eco/`` from the base's routed database, and ``make eco-views``
-writes the same files to ``build/porphyry-eco/views/`` (runs ``eco-r8`` and ``eco-r9``). The
+writes the same files to ``build/porphyry-eco/views/`` (run ``eco-r11``). The
 ECO keeps the base's outline, pins and LEF abstract; its GDS, netlist,
 Liberty and SPEF are its own. The ECO's chain order is in
 ``build/porphyry-eco/results/asap7/porphyry/base/scan_chains.txt``.
@@ -128,8 +128,8 @@ the clock edge at the block's registers (at the register nearest the mean
 arrival of its tree), so the block's clock insertion delay is not part of it.
 The smallest delay is 0 on each port. Sign-off drives each input with a
 ``BUFx4_ASAP7_75t_L`` and loads each output with 4 fF. A weaker driver or a
-larger load takes part of the budget. The port-register skew was 17.6 ps on
-``core_clk`` at SS in ``signoff-r5`` (8.1 ps on ``axi_clk`` in ``signoff-r3``),
+larger load takes part of the budget. The port-register skew was 19.4 ps on
+``core_clk`` at SS in ``signoff-r10`` (8.1 ps on ``axi_clk`` in ``signoff-r3``),
 against limits of 50 and 100 ps.
 
 Clocks
@@ -156,7 +156,7 @@ crossing registers by a chain of BUFx12 at its root. ``scripts/clock_skew.tcl``
 (``make check-clock-skew``) takes the mean clock arrival of ``axi_clk`` at the
 AXI-side crossing registers less that of ``core_clk`` at the core-side ones, at
 SS with extracted parasitics, and fails when it exceeds 30 ps either way. It
-read +6.5 ps on the base of ``signoff-r5``. Both arrivals are counted from the
+read +9.4 ps on the base of ``signoff-r10``. Both arrivals are counted from the
 ports, so any offset between the two port edges adds to this skew one for one,
 and no check in the block covers it. Balance the two ports in the chip's clock
 tree as you would two sinks of one clock.
@@ -244,8 +244,8 @@ SDFHx1 has only a QN output, and each link runs from a QN to the next SI
 through buffers only, so every stage inverts. A chain with an odd number of
 stages therefore returns its input inverted. ``scripts/scan_shift.py`` checks
 the chain file against the netlist, derives the polarity of each chain and
-shifts a pattern through at 10 ns (PASS in ``signoff-r5``, longest chain 901
-stages). The base's chains, from the chain file of ``signoff-r5``, are these.
+shifts a pattern through at 10 ns (PASS in ``signoff-r10``, longest chain 901
+stages). The base's chains, from the chain file of ``signoff-r10``, are these.
 
 ===== ============ ====== ============
 Chain Clock        Stages scan_out
@@ -266,20 +266,20 @@ driven straight by the last flop of its chain.
 
 The ECO splices each new flop into a chain right after the nearest chained
 flop on the same clock leaf. Each added flop lengthens its chain by one stage
-and flips its polarity. In runs ``eco-r5`` to ``eco-r8`` the ECO's chains have these
+and flips its polarity. In run ``eco-r11`` the ECO's chains have these
 lengths, all on ``core_clk`` but chain 7, and the scan shift simulation
 passed each of them:
 
 ===== ====== ==============
 Chain Stages Polarity
 ===== ====== ==============
-0     902    true
-1     902    true
+0     904    true
+1     900    true
 2     903    inverted
 3     902    true
 4     908    true
-5     904    true
-6     903    inverted
+5     902    true
+6     905    inverted
 7     131    inverted
 total 6,455
 ===== ====== ==============
@@ -338,21 +338,26 @@ judges the static drop against 2% at SS at full load, over the workload's
 longest stretch in which every lane accepts a bin in every cycle. Plan the
 chip's supply for the full-load power below, not for the whole workload's.
 
-=================================== ========= ==========================
-Load, at SS (estimates)              Power     Static drop, VDD and VSS
-=================================== ========= ==========================
-full load, 302 cycles of workload    38.67 mW  2.82% and 2.76%, missed
-whole workload                       28.06 mW  not judged
-=================================== ========= ==========================
+====================================== ============ =========== ==========================
+Load, at SS (estimates)                 Revision     Power       Static drop, VDD and VSS
+====================================== ============ =========== ==========================
+full load, 302 cycles of workload       base         38.67 mW    2.82% and 2.76%, missed
+full load, 302 cycles of workload       freeze ECO   38.72 mW    2.82% and 2.76%, missed
+whole workload, 14,922 cycles           base         28.06 mW    not judged
+whole workload, 14,922 cycles           freeze ECO   28.10 mW    not judged
+====================================== ============ =========== ==========================
 
-These figures come from run ``grid-r2``, on the routed base with the mended
-register block before its closure stage. The drop at full load exceeds the
-2% limit at the regfiles and is an open item. On the all-distinct context
-stream the regfiles alone draw about 49 mW (6.13 mW each), so a chip that
-streams such contexts must allow for more. A coarser array, or a bump that
-misses the straps, raises the drop, and the grid was sized for this array
-(the specification, section Power grid). The drop inside the block comes on
-top of the chip's drop to the bumps. The drop and power figures rest on the
+These figures come from runs ``signoff-r10`` and ``eco-r11`` at commit
+``f1d3731`` (the whole workload's from ``make power-workload`` and ``make
+eco-power-workload`` in the same runs). At TT the base draws 41.53 mW at
+full load, with 2.32% and 2.28% of drop. Plan the chip's supply for the
+full-load power. The drop at full load exceeds the 2% limit at the
+regfiles and is an open item. On the all-distinct context stream the
+regfiles alone draw about 49 mW (6.13 mW each), so a chip that streams such
+contexts must allow for more. A coarser array, or a bump that misses the
+straps, raises the drop, and the grid was sized for this array (the
+specification, section Power grid). The drop inside the block comes on top
+of the chip's drop to the bumps. The drop and power figures rest on the
 macros' typical-only views and are estimates.
 
 What the figures rest on
@@ -370,26 +375,28 @@ FF and the block's power and IR drop are therefore estimates. For the same reaso
 sign-off derates the macros by 10% instead of 5%, and simulates them with the
 project's own behavioural models.
 
-============ ==================================== ==================================================
-Revision     Figures from                         State
-============ ==================================== ==================================================
-base         run ``signoff-r8`` at ``b649b79``,   ``SIGNOFF PASS``: setup at SS +28.2 ps, hold at
-             from an empty build folder (repeats  FF +14.8 ps (functional) and +11.5 ps (shift),
-             ``signoff-r5`` to ``signoff-r7``)    static drop 1.57% at SS fed at the bumps below.
-                                                  Utilization (55.8%) and macro power on the
-                                                  all-distinct stream are listed misses.
-freeze ECO   run ``eco-r9`` at ``b649b79``, on    ``SIGNOFF PASS``: setup at SS +29.0 ps, hold at
-             the base's routed database of        FF +14.9 ps in both modes, static drop 1.57% at
-             ``signoff-r8`` (repeats ``eco-r8``)  SS; 141 cells added, none moved, the base's
-                                                  ports, pins, outline, clock tree and top straps
-                                                  unchanged. Utilization (55.9%) and macro power
-                                                  on the all-distinct stream are listed misses.
-============ ==================================== ==================================================
+============ ======================================== ====================================================
+Revision     Figures from                             State
+============ ======================================== ====================================================
+base         run ``signoff-r10`` at ``f1d3731``,      ``SIGNOFF OPEN``: every check passes but the
+             from an empty build folder (repeats      static drop at full load (2.82% on VDD, 2.76% on
+             ``signoff-r9``)                          VSS at SS, listed). Setup at SS +30.4 ps, hold at
+                                                      FF +13.3 ps in both modes. Utilization (55.6%)
+                                                      and macro power on the all-distinct stream are
+                                                      listed misses.
+freeze ECO   run ``eco-r11`` at ``f1d3731``, on the   ``SIGNOFF OPEN``: every check passes but the
+             base's routed database of                static drop at full load (2.82% on VDD, 2.76% on
+             ``signoff-r10``                          VSS at SS, listed). Setup at SS +4.3 ps, hold at
+                                                      FF +6.5 ps in both modes; 149 cells added, none
+                                                      moved, the base's ports, pins, outline, clock
+                                                      tree and top straps unchanged. Utilization
+                                                      (55.7%) and macro power on the all-distinct
+                                                      stream are listed misses.
+============ ======================================== ====================================================
 
-The table gives the last signed-off state, at commit ``b649b79``, with
-the register block before its mend and power judged over the whole
-workload. The current design, with the mended register block and the
-full-load power window, is not signed off in either revision: its base was
-routed (run ``route-n8-r6``), and its closure stage was stopped with
-routing markers. The figures of both revisions are given in the project
+Neither revision is signed off, since the drop at full load is open, and
+no release was made of this state. Release 1.2 (commit ``b649b79``) is the
+last released state; its drop was judged over the whole workload.
+
+The figures of both revisions are given in the project
 README, section Targets and results, and in the run records named there.

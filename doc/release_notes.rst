@@ -4,22 +4,45 @@ Porphyry-CRE release notes
 Changes after release 1.2
 -------------------------
 
-These changes are not released, because the current design has no
-sign-off verdict in either revision (README, section Status).
+These changes are not released. At commit ``f1d3731`` one ``make signoff
+RECORD=1`` in a fresh clone, with an empty build folder, rebuilt and signed
+off both revisions (runs ``signoff-r10`` and ``eco-r11``), and both verdicts
+are ``SIGNOFF OPEN``: every check passes but the static drop at full load,
+which is listed open. The release bars allow nothing open, so no release run
+was made.
 
 1. The register block's access state machine lets a write whose address
    arrives behind a read that a core reset holds off be taken first, so a
    ``SCRATCH`` write is answered during the reset and a core-side write is
    served before the read after the release (``rtl/axi_regs.sv``,
-   ``eco/rtl.patch``). The ``core_reset`` bench run checks it.
+   ``eco/rtl.patch``). The ``core_reset`` bench run checks it. The ECO's
+   netlist script follows the mend: its ``core_side`` term covers the
+   write that a held-off read gives way to.
 2. Power and static drop are judged at full load, over the workload's
-   longest stretch in which every lane accepts a bin in every cycle. The
-   drop there is 2.82% on VDD and 2.76% on VSS at SS against 2%
-   (``runs/grid-r2.rst``), an open item in ``signoff/pending``.
+   longest stretch in which every lane accepts a bin in every cycle
+   (302 cycles). The base draws 38.67 mW there at SS and the ECO
+   38.72 mW (28.06 mW and 28.10 mW over the whole workload), and the
+   drop is 2.82% on VDD and 2.76% on VSS in the base and 2.82% on VDD, 2.76% on VSS at SS at full load in the
+   ECO, against 2%: an open item in ``signoff/pending``
+   (``runs/grid-r2.rst``).
 3. The ECO's sign-off runs the four-state simulation on its patched RTL,
-   with ``FREEZE`` written and the frozen group streamed.
-4. The interface and specification state twelve more rules of lanes,
+   with ``FREEZE`` written and the frozen group streamed (passed, 1,095
+   cycles).
+4. The closure stage's in-place repair only swaps threshold voltages, so no
+   pin moves and no net goes to a routing round.
+5. The ECO adds 149 cells (141 in release 1.2): the ``core_side``
+   term above and a buffer among the lanes for each FREEZE group bit.
+6. The interface and specification state twelve more rules of lanes,
    commands, resets and the register block.
+
+============ ====================================================================
+Revision     State at ``f1d3731``
+============ ====================================================================
+base         ``SIGNOFF OPEN`` (``signoff-r10``): setup at SS +30.4 ps, hold at FF
+             +13.3 ps in both modes; drop at full load 2.82% and 2.76%, open
+freeze ECO   ``SIGNOFF OPEN`` (``eco-r11``): setup at SS +4.3 ps, hold at FF
+             +6.5 ps in both modes; drop at full load 2.82% on VDD, 2.76% on VSS at SS at full load, open
+============ ====================================================================
 
 Release 1.2
 -----------

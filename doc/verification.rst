@@ -288,9 +288,13 @@ Known weaknesses
   survive in others, as the tool's proof decides in time or not: the ECO's
   counts were 29 of 30 and 19 of 20 in ``eco-r5``, 28 and 19 in ``eco-r6``,
   29 and 18 in ``eco-r7``, 28 and 19 in ``eco-r8``, 29 and 19 in its
-  release run ``release-r4``, and 29 and 19 in ``eco-r9``. The base's
-  counts were 28 of 30 and 19 of 20 in ``signoff-r8`` and its release run
-  ``release-r5``, with survivors 2, 23 and 108.
+  release run ``release-r4``, 29 and 19 in ``eco-r9``, 28 and 19 in
+  ``eco-r10`` (survivors 2, 22 and 100) and 28 and 19 (the same survivors) in ``eco-r11``,
+  with the mended register block. The base's counts were 28 of 30 and 19 of
+  20 in ``signoff-r8`` and its release run ``release-r5``, with survivors 2,
+  23 and 108, and 28 of 30 and 20 of 20 in ``signoff-r9`` and
+  ``signoff-r10``, with survivors 2 (the rate clear on ``last``) and 22 (the
+  copy read enable of lane 7).
 * A first bin offered while a ``FREEZE`` write waits can take either value,
   and no run offers one, so that race is not tested.
 * The ``FREEZE`` writes that a reset cuts off rely on 300-bin candidates

@@ -40,3 +40,5 @@ route-n8-r6,cea9a63,detailed route of the base with the mended axi_regs (closure
 grid-r2,9391db7,power and drop at full load on route-n8-r6 before closure (FAIL ir 2.82% VDD 2.76% VSS),8,not counted,not run,not run,not run,0,not run,23781,not counted,grid-r2.rst
 signoff-r9,f050924,base with the mended axi_regs rebuilt from an empty build folder by make signoff on a new machine (SIGNOFF OPEN; ir at full load open),8,51887,30.4,0,13.3,0,0,23781,55.6,signoff-r9.rst
 eco-r10,f050924,freeze ECO on signoff-r9 in the same make signoff (SIGNOFF FAIL: equiv rtl routing lvs electrical; ir open),8,52029,4.3,0,6.5,0,2 router shorts,23781,55.7,eco-r10.rst
+signoff-r10,f1d3731,base in the make signoff of both revisions (SIGNOFF OPEN; ir at full load open; figures equal to signoff-r9),8,51887,30.4,0,13.3,0,0,23781,55.6,signoff-r10.rst
+eco-r11,f1d3731,freeze ECO on signoff-r10 in the same make signoff (SIGNOFF OPEN; ir at full load open),8,52036,4.3,0,6.5,0,0,23781,55.7,eco-r11.rst

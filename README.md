@@ -11,141 +11,134 @@ and copies only the words that changed. The block is one flat level,
 OpenROAD-flow-scripts. It has two revisions: the base, and the freeze ECO,
 a functional change made on the base's routed database (`eco/`).
 
-![Routed design](runs/route-n8-r5.png)
+![Final layout of the base](runs/signoff-r9.png)
 
-The picture shows the routed base of run `route-n8-r5` (`make picture
-PICTURE=route` on the build of `signoff-r8` wrote it again byte for byte): the store band of six
-columns along the north edge, each an entry store under a best store, the
-spine, and the lane band with eight regfiles along the south edge, with fill
-cells in light blue, flops dark blue and clock cells orange.
+The picture shows the final layout of the base (`make picture
+PICTURE=closure`, run `signoff-r9`; the build of `signoff-r10` has the same
+database): the store band of six columns along the north edge, each an
+entry store under a best store, the spine, and the lane band with eight
+regfiles along the south edge, with fill cells in light blue, flops dark
+blue and clock cells orange.
 
 ## Status
 
-The current design is not signed off. It mends the register block, whose
-access state machine kept a core-side read that a core reset held off and
-made a write behind it wait for the whole reset (`rtl/axi_regs.sv`, with
-`eco/rtl.patch` regenerated for the ECO revision), and both sign-offs now
-judge power and static drop at full load, over the workload's longest
-stretch in which every lane accepts a bin in every cycle. The base with
-the mended RTL was routed with no marker (run `route-n8-r6` at commit
-`cea9a63`), but the routing round of its closure stage did not converge
-and was stopped, so neither revision of the current design has GDS, views
-or a sign-off verdict. On that routed database, before closure, the static
-drop at full load is 2.82% on VDD and 2.76% on VSS at SS against 2%
-(38.67 mW, run `grid-r2`), which is listed in `signoff/pending` for both
-revisions.
+The current design, at commit `f1d3731`, is laid out and run through sign-off in
+both revisions by one `make signoff RECORD=1` in a fresh clone with an
+empty build folder (runs `signoff-r10` and `eco-r11`). Both verdicts are
+**SIGNOFF OPEN**: every check passes except the static drop at full load,
+which misses 2% and is listed in `signoff/pending`. The design is
+therefore not signed off, and no release was made of it: `signoff run
+--release` allows nothing open, so it was not run.
 
-The figures below are those of the last signed-off state, commit
-`b649b79`, with the register block before the mend and power judged over
-the whole workload. One `make signoff RECORD=1` in a fresh clone at that
-commit rebuilt both revisions from an empty build folder and signed them
-off (runs `signoff-r8` and `eco-r9`), and `signoff run --release` passed on
-both (run `release-r5`).
-
-| Revision | Sign-off | Release bars | Run | Commit of the figures |
+| Revision | Sign-off | Open | Run | Commit of the figures |
 |---|---|---|---|---|
-| Base | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r5`) | `signoff-r8` | `b649b79`, before the mend |
-| Freeze ECO | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 checks (`release-r5`) | `eco-r9` | `b649b79`, before the mend |
+| Base | **SIGNOFF OPEN**, 27 checks passed | `ir`: 2.82% on VDD, 2.76% on VSS at SS at full load | `signoff-r10` (repeats `signoff-r9`) | `f1d3731` |
+| Freeze ECO | **SIGNOFF OPEN**, 27 checks passed | `ir`: 2.82% on VDD, 2.76% on VSS at SS at full load | `eco-r11` | `f1d3731` |
 
-Release 1.2 of both revisions is this state, at commit `b649b79`
-(`doc/release_notes.rst`). In both revisions the own checks' targets miss
-the utilization and the macro power misses on the all-distinct stream; both
-misses are listed in `signoff/pending`, so `make signoff` ends with an error
-after both sign-offs pass. `doc/release_notes.rst` lists every open item.
+This state mends the register block, whose access state machine kept a
+core-side read that a core reset held off and made a write behind it wait
+for the whole reset (`rtl/axi_regs.sv`, `eco/rtl.patch`,
+`runs/core-reset-order.rst`); judges power and static drop at full load,
+over the workload's longest stretch in which every lane accepts a bin in
+every cycle (302 cycles), instead of over the whole workload; and runs the
+four-state simulation on the ECO's patched RTL. Release 1.2, at commit
+`b649b79`, is the last released state (`doc/release_notes.rst`); its drop
+was judged over the whole workload.
 
-![Freeze ECO, new cells marked](runs/eco-r8.png)
+In both revisions the own checks' targets miss the utilization and the
+macro power misses on the all-distinct stream; both misses are listed in
+`signoff/pending`, so `make signoff` ends with an error after both
+sign-offs. `doc/release_notes.rst` lists every open item.
+
+No script or patch of an earlier ECO or metal change is left that the
+current layout does not use: the closure stage and the freeze ECO in
+`eco/` are both part of `make signoff`.
+
+![Freeze ECO, new cells marked](runs/eco-r11.png)
 
 The second picture shows the freeze ECO's final layout (`make eco-picture`,
-run `eco-r8`) with its 141 new cells as magenta squares: the register
-block's cells below the store band, one decode cell at the north edge, the
-lanes-active decode beside the lanes' state flops where the spine meets the
-lane band, and each lane's compare, flags and gates beside its regfile
-(`make eco-picture` on the build of `eco-r9` wrote it again byte for byte).
+run `eco-r11`) with its 149 new cells as magenta squares: the register
+block's cells in the channel between the third and fourth store columns,
+and, along the top of the lane band, the lanes-active decode, the FREEZE
+group buffers and each lane's compare, flags and gates beside its regfile.
 
 ## Targets and results
 
 Timing, power, drop and the routing, DRC and LVS results are sign-off's.
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 8 ps hold
 uncertainty, with parasitics extracted from the routed layout. Power and
-drop are at SS, fed at the bump points of `signoff/porphyry_feed.toml`, on
-the whole workload at `b649b79` and at full load in the current sign-off
-configuration. Figures that rest on the macros'
-typical-only views are estimates. The run table is `runs/runs.csv`, and
-each run has a record beside it. The base's figures are those of
-`signoff-r8` at `b649b79`, byte for byte those of `signoff-r5` to
-`signoff-r7` (`runs/signoff.csv`); the ECO's are those of `eco-r9` at
-`b649b79`, byte for byte those of `eco-r8` (`runs/signoff_eco.csv`).
+drop are at SS at full load, over the workload's 302-cycle stretch in which
+every lane accepts a bin in every cycle (4352.5 to 4654.5 ns), fed at the
+bump points of `signoff/porphyry_feed.toml`; the whole workload's power is
+`make power-workload` and `make eco-power-workload`. Figures that rest on
+the macros' typical-only views are estimates. The run table is
+`runs/runs.csv`, and each run has a record beside it. The base's figures are
+those of `signoff-r10` at `f1d3731`, byte for byte those of `signoff-r9`
+at `f050924` (`runs/signoff.csv`); the ECO's are those of `eco-r11` at
+`f1d3731` (`runs/signoff_eco.csv`).
 
-| Target | Specification | Base (`signoff-r8`) | Freeze ECO (`eco-r9`) |
+| Target | Specification | Base (`signoff-r10`) | Freeze ECO (`eco-r11`) |
 |---|---|---|---|
 | Bin throughput | 1 bin per lane per cycle | 1.000 on every lane | 1.000 on every lane |
-| core_clk setup | 1.0 GHz at SS | +28.2 ps (SS), +170.4 (TT), +234.1 (FF) | +29.0 ps (SS), +170.6 (TT), +234.1 (FF) |
-| Hold, functional mode | clean at every corner | +39.2 ps (SS), +26.3 (TT), +14.8 (FF) | +40.7 ps (SS), +24.9 (TT), +14.9 (FF) |
-| Hold, shift mode | clean at every corner | +39.8 ps (SS), +22.6 (TT), +11.5 (FF) | +40.8 ps (SS), +24.9 (TT), +14.9 (FF) |
+| core_clk setup | 1.0 GHz at SS | +30.4 ps (SS), +132.4 (TT), +181.9 (FF) | +4.3 ps (SS), +132.2 (TT), +182.0 (FF) |
+| Hold, functional mode | clean at every corner | +36.7 ps (SS), +25.5 (TT), +13.3 (FF) | +28.4 ps (SS), +15.6 (TT), +6.5 (FF) |
+| Hold, shift mode | clean at every corner | +36.9 ps (SS), +25.6 (TT), +13.3 (FF) | +28.4 ps (SS), +15.6 (TT), +6.5 (FF) |
 | Slew, capacitance, fanout | Liberty and SDC limits | clean | clean |
 | Port buffers | every port | clean | clean |
-| Routing | clean | 0 router markers | clean in sign-off; 19 router markers of the clock's non-default spacing on the base's untouched trunks |
+| Routing | clean | 0 router markers | clean in sign-off; 16 router markers of the clock's non-default spacing on the base's untouched trunks |
 | DRC, LVS, equivalence | clean | clean (DRC beyond the kit's stock markers: 0) | clean; equivalent to the resynthesized patched RTL |
 | Frozen base | ports, pins, outline, clock tree, placement, M8 and M9 | | unchanged; 21 new flops on existing clock leaves |
-| Cells added, moved | at most 150, at most 400 | | 141 (21 flops), 0 |
-| Port-register skew | 50 ps core_clk, 100 ps axi_clk | 17.6 ps core_clk at SS | 17.4 ps core_clk at SS |
-| core_clk to axi_clk skew | within 30 ps at SS | +6.5 ps (`check-clock-skew`) | +5.5 ps (`make eco-clock-skew`) |
-| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.57% at SS on the whole workload; 1.37% and 1.46% at TT. At full load on the mended base (`grid-r2`, before closure): VDD 2.82%, VSS 2.76% at SS, missed, see `signoff/pending` | VDD 1.42%, VSS 1.57% at SS on the whole workload; full load not run |
-| Power | | 26.46 mW on the whole workload at SS, 11.25 mW of it in macros, 3.41 mW leakage; 28.92 mW at TT (estimates). At full load on the mended base (`grid-r2`): 38.67 mW at SS, 18.6 mW of it in the regfiles; 28.06 mW on its whole workload | 26.50 mW at SS on the whole workload (estimate) |
+| Cells added, moved | at most 150, at most 400 | | 149 (21 flops), 0 |
+| Port-register skew | 50 ps core_clk, 100 ps axi_clk | 19.4 ps core_clk at SS | 19.6 ps core_clk at SS |
+| core_clk to axi_clk skew | within 30 ps at SS | +9.4 ps (`check-clock-skew`) | +8.9 ps (`make eco-clock-skew`) |
+| Static IR drop | 2% per rail, at full load | VDD 2.82%, VSS 2.76% at SS (2.32% and 2.28% at TT): missed, see `signoff/pending` | 2.82% on VDD, 2.76% on VSS at SS at full load: missed |
+| Power at full load | | 38.67 mW at SS, 20.18 mW of it in macros, 3.56 mW leakage; 41.53 mW at TT (estimates) | 38.72 mW at SS (estimate) |
+| Power, whole workload | | 28.06 mW at SS, 12.31 mW of it in macros (estimate) | 28.10 mW at SS (estimate) |
 | Outline | 1.4:1, 56% utilization, fixed at RTL freeze | core 182.358 x 130.410 um, die 184.518 x 132.570 um (24,461.6 um2) | the same |
-| Utilization of the layout | 56% to 65% | 55.8%: below, see `signoff/pending` | 55.9%: below |
-| Instances | about 50,000 | 52,783 with taps and macros, without 64,296 fill and decap cells | 52,924 |
+| Utilization of the layout | 56% to 65% | 55.6%: below, see `signoff/pending` | 55.7%: below |
+| Instances | about 50,000 | 51,887 with taps and macros, without 63,776 fill and decap cells | 52,036 |
 | Macros | 16 to 20 | 20 (8 lanes) | 20 |
-| SLVT share | at most 32% | 12.8% | 12.7% |
+| SLVT share | at most 32% | 15.2% | 15.2% |
 | Macro power, workload | 3.0 mW a regfile, 2.0 mW a store | worst regfile 1.44 mW, worst store 0.48 mW (estimate) | the same (`make eco-macro-power`) |
 | Macro power, all-distinct stream | same | 6.13 mW a regfile as built, 6.12 mW at best (estimate): missed | 6.13 mW a regfile (estimate): missed |
 | Layers | M1 to M7 signal, M8 and M9 power | M2 to M7 used, straps on M8 and M9 | the same |
-| Wire | | 353,065 um, 551,335 vias | 357,271 um, 554,761 vias |
+| Wire | | 350,540 um, 545,276 vias | 354,995 um, 548,754 vias |
 | Scan chains | flushed in simulation | 8 chains, longest 901 | 8 chains, longest 908 |
-| Bench coverage | 90% of lines and branches | pass | 98.5% lines, 98.1% branches |
-| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 killed | 29 of 30, 19 of 20 killed in `eco-r9` (28 of 30 in `eco-r8`; two mutants' proofs decide in time in some runs only, `runs/eco-r7.rst`) |
+| Bench coverage | 90% of lines and branches | 98.1% lines, 98.1% branches | 99.1% lines, 98.3% branches |
+| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 killed | 28 of 30, 19 of 20 killed (survivors as in `doc/verification.rst`) |
 
 ## What is closed and what is open
 
-Closed at the current commit: the specification and interface, the
-reference model and its vectors, the two Murphi models, the RTL of every
-unit at 8 lanes with the mended register block, the self-checking testbench
-(12 runs, passing on both revisions' RTL, its core reset reads and writes
-failing on the register block of `b649b79`, `runs/core-reset-order.rst`),
-and the four-state simulation of the ECO's patched RTL with `FREEZE` written
-and the frozen group streamed, which `make eco-signoff` now runs (passed,
-1,095 cycles with no unknown control output). Closed at `b649b79`, before
-the mend: the constraints of both modes, and the
-flow from synthesis to GDS and hand-off views on the designed floorplan, with
-scan chains stitched, the crossing skew matched, a closure stage on the
-routed database and a power grid fed at bumps. Both revisions pass sign-off
-from one `make signoff`: setup and hold in both modes at every corner,
-slew, routing, DRC, LVS, equivalence, gate-level simulation and IR drop;
-the ECO also passes its frozen-base check and its size goals. Both have
-their hand-off views built by `make views`. Of the own checks, scan shift,
-crossing skew, the SLVT share and the instance count pass on both
-revisions, and the four-state simulation on the base (at `b649b79` it was
-not run on the ECO's RTL). The ten worst paths of each mode and corner are in
-`runs/signoff-r5.rst` for the base (`signoff-r7` and `signoff-r8` printed
-them again line for line) and in `runs/eco-r8.rst` for the ECO (`eco-r9`
-printed them again line for line). Both revisions were rebuilt from an
-empty build folder at one commit and passed their release bars there
-(`signoff-r8`, `eco-r9`, `release-r5` at `b649b79`).
+Closed at `f1d3731`: the specification and interface, the reference model
+and its vectors, the two Murphi models, the RTL of every unit at 8 lanes
+with the mended register block, the self-checking testbench (12 runs,
+passing on both revisions' RTL, its core reset reads and writes failing on
+the register block of `b649b79`, `runs/core-reset-order.rst`), the
+constraints of both modes, and the flow from synthesis to GDS and hand-off
+views on the designed floorplan, with scan chains stitched, the crossing
+skew matched, a closure stage on the routed database and a power grid fed
+at bumps. Both revisions pass every sign-off check but `ir`: setup and
+hold in both modes at every corner, slew, routing, DRC, LVS, equivalence,
+gate-level simulation and power at full load; the ECO also passes its
+frozen-base check and its size goals. Both have their hand-off views built
+by `make views`. Of the own checks, scan shift, the four-state simulation
+(on the base's RTL, and on the ECO's patched RTL with `FREEZE` written and
+the frozen group streamed), crossing skew, the SLVT share and the instance
+count pass, on both revisions. The ten worst paths of each mode and corner
+are in `runs/signoff-r9.rst` for the base and in `runs/eco-r11.rst` for the
+ECO.
 
 Open:
 
-- The current design, with the mended register block, is not signed off:
-  the closure stage's routing round of its base left markers and was
-  stopped (`runs/route-n8-r6.rst`), so it has no GDS, views, sign-off or
-  release run in either revision. The figures above are those of
-  `b649b79`.
-- Static drop at full load misses 2%: 2.82% on VDD and 2.76% on VSS at SS
-  on the mended base's routed database before closure, worst at the
-  regfiles, and no grid within M8 and M9 under the 50 um bump array meets
-  it (2.48% and 2.67% at best, `runs/grid-r2.rst`, `signoff/pending`). The
-  ECO's drop at full load was not run.
-- Utilization is 55.8% of the core in the base and 55.9% in the ECO, under
-  the 56% that the frozen outline was computed for (`signoff/pending`).
+- Static drop at full load misses 2% in both revisions: 2.82% on VDD and
+  2.76% on VSS at SS in the base (`signoff-r10`), 2.82% on VDD, 2.76% on VSS at SS at full load in the ECO
+  (`eco-r11`), worst at the regfiles. No grid within M8 and M9 under the
+  50 um bump array meets it (2.48% and 2.67% at best, `runs/grid-r2.rst`),
+  and a grid on the signal layers would break the layer plan
+  (`signoff/pending`).
+- Utilization is 55.6% of the core in the base and 55.7% in the ECO,
+  under the 56% that the frozen outline was computed for
+  (`signoff/pending`).
 - The all-distinct context stream misses the macro power budget in both
   revisions: 6.13 mW a regfile as built and 6.12 mW at best against
   3.0 mW, which the Liberty's 1.345 pJ per clock edge makes unreachable
@@ -194,8 +187,9 @@ by side instead of one after another (about 3 minutes saved), with another
 flow run's placement and clock tree beside it on the machine, and 19.0
 minutes (1,141 s) at commit `e74a462`, within the 20 minutes aimed at.
 At commit `84ac302` it took 25.2 minutes, with a full flow run on 8
-threads beside it on the machine. No
-check was dropped to shorten it.
+threads beside it on the machine, and at commit `f050924` 9.9 minutes
+(595 s) on a newly provisioned machine, beside the detailed routing of a
+full flow run on 8 threads. No check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
 with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5,
