@@ -189,7 +189,8 @@ minutes (1,141 s) at commit `e74a462`, within the 20 minutes aimed at.
 At commit `84ac302` it took 25.2 minutes, with a full flow run on 8
 threads beside it on the machine, and at commit `f050924` 9.9 minutes
 (595 s) on a newly provisioned machine, beside the detailed routing of a
-full flow run on 8 threads. No check was dropped to shorten it.
+full flow run on 8 threads, and at commit `803245a` 10.6 minutes (634 s)
+with no other run on the machine. No check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
 with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5,
