@@ -379,11 +379,11 @@ project's own behavioural models.
 Revision     Figures from                             State
 ============ ======================================== ====================================================
 base         run ``signoff-r10`` at ``f1d3731``,      ``SIGNOFF OPEN``: every check passes but the
-             from an empty build folder (repeats      static drop at full load (2.82% on VDD, 2.76% on
-             ``signoff-r9``)                          VSS at SS, listed). Setup at SS +30.4 ps, hold at
-                                                      FF +13.3 ps in both modes. Utilization (55.6%)
-                                                      and macro power on the all-distinct stream are
-                                                      listed misses.
+             in the build folder of the build from    static drop at full load (2.82% on VDD, 2.76% on
+             an empty folder at ``f050924``           VSS at SS, listed). Setup at SS +30.4 ps, hold at
+             (``signoff-r9``), keeping the stages     FF +13.3 ps in both modes. Utilization (55.6%)
+             whose inputs had not changed             and macro power on the all-distinct stream are
+             (figures equal to ``signoff-r9``)        listed misses.
 freeze ECO   run ``eco-r11`` at ``f1d3731``, on the   ``SIGNOFF OPEN``: every check passes but the
              base's routed database of                static drop at full load (2.82% on VDD, 2.76% on
              ``signoff-r10``                          VSS at SS, listed). Setup at SS +4.3 ps, hold at

@@ -4,12 +4,13 @@ Porphyry-CRE release notes
 Changes after release 1.2
 -------------------------
 
-These changes are not released. At commit ``f1d3731`` one ``make signoff
-RECORD=1`` in a fresh clone, with an empty build folder, rebuilt and signed
-off both revisions (runs ``signoff-r10`` and ``eco-r11``), and both verdicts
-are ``SIGNOFF OPEN``: every check passes but the static drop at full load,
-which is listed open. The release bars allow nothing open, so no release run
-was made.
+These changes are not released. One ``make signoff RECORD=1`` at
+``f1d3731``, in the build folder of the build from an empty folder at
+``f050924`` (``signoff-r9``), keeping the stages whose inputs had not
+changed, ran both revisions through sign-off (runs ``signoff-r10`` and
+``eco-r11``), and both verdicts are ``SIGNOFF OPEN``: every check passes
+but the static drop at full load, which is listed open. The release bars
+allow nothing open, so no release run was made.
 
 1. The register block's access state machine lets a write whose address
    arrives behind a read that a core reset holds off be taken first, so a
@@ -22,7 +23,7 @@ was made.
    longest stretch in which every lane accepts a bin in every cycle
    (302 cycles). The base draws 38.67 mW there at SS and the ECO
    38.72 mW (28.06 mW and 28.10 mW over the whole workload), and the
-   drop is 2.82% on VDD and 2.76% on VSS in the base and 2.82% on VDD, 2.76% on VSS at SS at full load in the
+   drop at SS is 2.82% on VDD and 2.76% on VSS in the base and in the
    ECO, against 2%: an open item in ``signoff/pending``
    (``runs/grid-r2.rst``).
 3. The ECO's sign-off runs the four-state simulation on its patched RTL,
@@ -41,7 +42,7 @@ Revision     State at ``f1d3731``
 base         ``SIGNOFF OPEN`` (``signoff-r10``): setup at SS +30.4 ps, hold at FF
              +13.3 ps in both modes; drop at full load 2.82% and 2.76%, open
 freeze ECO   ``SIGNOFF OPEN`` (``eco-r11``): setup at SS +4.3 ps, hold at FF
-             +6.5 ps in both modes; drop at full load 2.82% on VDD, 2.76% on VSS at SS at full load, open
+             +6.5 ps in both modes; drop at full load 2.82% and 2.76%, open
 ============ ====================================================================
 
 Release 1.2

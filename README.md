@@ -22,11 +22,13 @@ blue and clock cells orange.
 
 ## Status
 
-The current design, at commit `f1d3731`, is laid out and run through sign-off in
-both revisions by one `make signoff RECORD=1` in a fresh clone with an
-empty build folder (runs `signoff-r10` and `eco-r11`). Both verdicts are
-**SIGNOFF OPEN**: every check passes except the static drop at full load,
-which misses 2% and is listed in `signoff/pending`. The design is
+The current design, at commit `f1d3731`, is laid out and run through
+sign-off in both revisions by one `make signoff RECORD=1` (runs
+`signoff-r10` and `eco-r11`), in the build folder of the build from an
+empty folder at `f050924` (`signoff-r9`), keeping the stages whose inputs
+had not changed. Both verdicts are **SIGNOFF OPEN**: every check passes
+except the static drop at full load, which misses 2% and is listed in
+`signoff/pending`. The design is
 therefore not signed off, and no release was made of it: `signoff run
 --release` allows nothing open, so it was not run.
 
@@ -131,7 +133,7 @@ ECO.
 Open:
 
 - Static drop at full load misses 2% in both revisions: 2.82% on VDD and
-  2.76% on VSS at SS in the base (`signoff-r10`), 2.82% on VDD, 2.76% on VSS at SS at full load in the ECO
+  2.76% on VSS at SS in the base (`signoff-r10`) and in the ECO
   (`eco-r11`), worst at the regfiles. No grid within M8 and M9 under the
   50 um bump array meets it (2.48% and 2.67% at best, `runs/grid-r2.rst`),
   and a grid on the signal layers would break the layer plan
