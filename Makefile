@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
+PYTHON_EXE ?= /opt/eda/bin/python3
 NUM_CORES ?= 8
 
 BUILD      = build/porphyry
@@ -63,8 +64,8 @@ floorplan-stage:
 # checks of the placed design, side by side in a stage of their own
 place: place-built
 	@flow/scripts/stage.sh place-checks $(STAMPS) $(STAMPS)/place.sha flow/scripts/check_place.tcl \
-	  scripts/check_floorplan.tcl flow/config.mk flow/outline.mk $(SDC_FILES) -- \
-	  $(MAKE) --no-print-directory -j 3 check-place-func check-place-shift check-floorplan
+	  scripts/check_floorplan.tcl scripts/grid_shapes.tcl scripts/edge_rules.py flow/config.mk flow/outline.mk $(SDC_FILES) -- \
+	  $(MAKE) --no-print-directory -j 4 check-place-func check-place-shift check-floorplan check-grid-edges
 
 place-built: floorplan
 	@flow/scripts/stage.sh place $(STAMPS) $(STAMPS)/floorplan.sha flow/keep_eco_nets.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl -- \
@@ -300,7 +301,7 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS   ?= $(RESULTS)/scan_chains.txt
 CHECKS_DIR     = build/own-checks
 
-.PHONY: scan-shift four-state targets macro-power own-checks own-checks-self-test signoff signoff-base release power-typical power-workload worst-paths FORCE
+.PHONY: scan-shift four-state targets macro-power edge-rules check-grid-edges own-checks own-checks-self-test signoff signoff-base release power-typical power-workload worst-paths FORCE
 
 scan-shift:
 	FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/scan_shift \
@@ -315,10 +316,26 @@ targets:
 macro-power:
 	FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/macro_power python3 scripts/macro_power.py
 
+# Feature length and the gaps at short edges on M2, M3, M8 and M9 over the
+# whole die of the final GDS, which the kit's deck in sign-off reads in
+# windows and whose spacing rules at short edges it does not measure
+FINAL_GDS ?= $(RESULTS)/6_final.gds
+
+edge-rules:
+	$(PYTHON_EXE) scripts/edge_rules.py --gds $(FINAL_GDS) --top porphyry --layers M2,M3,M8,M9
+
+# The same rules on M8 and M9, the layers of the supply grid alone, on the
+# placed design
+GRID_SHAPES = $(PLACE_DIR)/grid_shapes.txt
+
+check-grid-edges:
+	GRID_ODB=$(PLACE_DIR)/porphyry.odb GRID_SHAPES=$(GRID_SHAPES) GRID_LAYERS="M8 M9" $(OPENROAD) -exit -no_splash -no_init scripts/grid_shapes.tcl
+	$(PYTHON_EXE) scripts/edge_rules.py --shapes $(GRID_SHAPES) --layers M8,M9
+
 # Every own check, going on after a failure
 own-checks:
 	@failed=""; \
-	for check in scan-shift four-state targets macro-power; do \
+	for check in scan-shift four-state targets macro-power edge-rules; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -f scripts/clock_skew.tcl ]; then \
@@ -336,6 +353,7 @@ own-checks-self-test:
 	  echo "FAIL targets: self-test, the SLVT copy passed"; exit 1; \
 	else echo "PASS targets: self-test, the SLVT copy failed as it must"; fi
 	FLOW_HOME=$(FLOW_HOME) WORK_DIR=$(CHECKS_DIR)/macro_power_self_test python3 scripts/macro_power.py --self-test
+	$(PYTHON_EXE) scripts/edge_rules.py --self-test
 
 # Murphi models of the version commands and the lane pipeline
 model:
@@ -386,6 +404,7 @@ ci-layout:
 
 ci-fails:
 	$(MAKE) --no-print-directory -j1 check-floorplan-fails
+	$(PYTHON_EXE) scripts/edge_rules.py --self-test
 
 ci-early:
 	signoff run signoff/porphyry.toml --early $(PLACE_DIR)/porphyry.odb --out build/signoff-early -j 6

@@ -675,8 +675,13 @@ redraws each strap 2.0 um wide about its own centre line, the widest M9 that
 the flow's deck allows. The two nets' straps are 1.5 um apart, above the
 1.0 um that M9 needs between wide wires. The M8
 rails lie over the rails of their own net, so the stacks pass through them
-and join them, and 0.07 um is left between the rails of the two nets. Over
-each macro an M8 rail lies over every M4 supply pin that has a stack.
+and join them, and 0.07 um is left between the rails of the two nets. Where
+a strap crosses the end of a row, the stack's M8 pad and the grid
+generator's fill on it reach up to 0.04 um past the rail's end, so each M8
+rail is drawn over every M8 shape of its net that meets it within its band:
+the outline of M8 then has no edge shorter than the 40 nm feature length of
+M8.L.1 (the ASAP7 design rule manual, Table 3.18.1). Over each macro an M8
+rail lies over every M4 supply pin that has a stack.
 
 The regfiles set the strap pitch. Their M4 supply pins are 8.26 um long, and a
 narrow strap of each net must lie fully over them wherever the macro stands,

@@ -172,9 +172,9 @@ eco-worst-paths: eco-views
 	  PATHS_DIR=$(abspath $(ECO_BUILD))/worst-paths
 
 # Sign-off of the ECO, then the scan shift, the four-state simulation, the
-# cell targets, the crossing skew, the macro power and the whole workload's
-# power on its database and RTL, which run even when the
-# sign-off fails. RECORD=1 records the run.
+# cell targets, the crossing skew, the edge rules of the GDS, the macro power
+# and the whole workload's power on its database and RTL, which run even when
+# the sign-off fails. RECORD=1 records the run.
 # signoff runs inside the patched copy, because it takes its working folder
 # as the project's root and design.json names the RTL, bench and cases
 # relative to it.
@@ -207,6 +207,7 @@ eco-signoff: eco-gds
 	$(MAKE) --no-print-directory eco-four-state || echo four-state >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory targets FINAL_ODB=$(ECO_RESULTS)/6_final.odb || echo targets >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory eco-clock-skew || echo clock-skew >> $(ECO_FAILED)
+	$(MAKE) --no-print-directory edge-rules FINAL_GDS=$(ECO_RESULTS)/6_final.gds || echo edge-rules >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory eco-macro-power || echo macro-power >> $(ECO_FAILED)
 	$(MAKE) --no-print-directory eco-power-workload || echo power-workload >> $(ECO_FAILED)
 	@if [ -s $(ECO_FAILED) ]; then echo "FAIL eco-signoff:" $$(cat $(ECO_FAILED)); exit 1; fi

@@ -39,26 +39,70 @@ proc touches_via {net rail} {
 # Each M2 rail gets an M8 rail of 0.2 um above it, which the stacks of its own
 # net pass through. The M8 rails carry current across the rows between the
 # straps, and 0.07 um is left between neighbouring rails of the two nets.
+# A stack on the end of a rail has an M8 pad, and the grid generator's fill
+# on it, that reach up to 0.04 um past the rail's end. Each rail is drawn long
+# enough to cover every M8 shape of its net that lies within its band and
+# meets it, so that no step shorter than the deck's 40 nm feature length
+# (M8.L.1) is left on its outline.
 set rail_half [expr {$microns / 10}]
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [lindex [[lindex [$block getRows] 0] getOrigin] 1]
 set row_rails 0
+set lengthened 0
 foreach net {VDD VSS} {
   set dbnet [$block findNet $net]
   set rails {}
+  set m8_shapes [dict create]
   foreach swire [$dbnet getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $m2 && [$box getWireShapeType] eq "FOLLOWPIN"} {
         lappend rails [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMax]]
+      }
+      # The net's M8 shapes, filed under the row boundary nearest to each
+      set shapes {}
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || $via eq ""} { set via [$box getTechVia] }
+        lassign [$box getViaXY] via_x via_y
+        foreach layer_box [$via getBoxes] {
+          if {[$layer_box getTechLayer] eq $m8} {
+            lappend shapes [list [expr {$via_x + [$layer_box xMin]}] [expr {$via_y + [$layer_box yMin]}] \
+                                 [expr {$via_x + [$layer_box xMax]}] [expr {$via_y + [$layer_box yMax]}]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $m8} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      foreach shape $shapes {
+        set centre [expr {([lindex $shape 1] + [lindex $shape 3]) / 2}]
+        set row_y [expr {$row_base + round(double($centre - $row_base) / $row_pitch) * $row_pitch}]
+        dict lappend m8_shapes $row_y $shape
       }
     }
   }
   set wire [odb::dbSWire_create $dbnet ROUTED]
   foreach rail $rails {
     lassign $rail x0 y x1
-    odb::dbSBox_create $wire $m8 $x0 [expr {$y - $rail_half}] $x1 [expr {$y + $rail_half}] STRIPE
+    set y0 [expr {$y - $rail_half}]
+    set y1 [expr {$y + $rail_half}]
+    set shapes [expr {[dict exists $m8_shapes $y] ? [dict get $m8_shapes $y] : {}}]
+    set drawn [list $x0 $x1]
+    set grown 1
+    while {$grown} {
+      set grown 0
+      foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sy0 < $y0 || $sy1 > $y1 || $sx1 < $x0 || $sx0 > $x1} { continue }
+        if {$sx0 < $x0} { set x0 $sx0; set grown 1 }
+        if {$sx1 > $x1} { set x1 $sx1; set grown 1 }
+      }
+    }
+    if {[list $x0 $x1] ne $drawn} { incr lengthened }
+    odb::dbSBox_create $wire $m8 $x0 $y0 $x1 $y1 STRIPE
     incr row_rails
   }
 }
-puts "pdn_straps: $row_rails M8 rails over the rows"
+puts "pdn_straps: $row_rails M8 rails over the rows, $lengthened of them lengthened over the pads at their ends"
 
 # Lay M8 rails over the macros' pins
 # A rail of 0.3 um lies over every M4 supply pin, so the pin stacks join the

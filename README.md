@@ -158,7 +158,7 @@ Known weaknesses of the verification are listed in `doc/verification.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its own checks, the floorplan check on a damaged configuration, and `signoff run --early` on the placed design |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its own checks (the edge rules of the supply grid among them), the floorplan check on a damaged configuration, the edge rules' self-test, and `signoff run --early` on the placed design |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the Murphi models (installs Debian's `rumur`) |
 | `make cases` | regenerates the vectors in `tests/cases/` and the cost table ROM |
@@ -172,15 +172,17 @@ Known weaknesses of the verification are listed in `doc/verification.rst`.
 | `make eco-picture` | the ECO's final layout with its new cells marked |
 | `make power-typical`, `make power-workload`, `make worst-paths` | power and drop at TT beside sign-off's SS; power at SS over the whole workload beside sign-off's full-load window; the ten worst setup and hold paths of each mode and corner |
 | `make release` | `signoff run --release` on both revisions |
-| `make own-checks` | the project's own checks: scan shift, four-state simulation, targets, macro power, crossing skew |
+| `make own-checks` | the project's own checks: scan shift, four-state simulation, targets, macro power, edge rules, crossing skew |
+| `make edge-rules` | feature length and the gaps at short edges on M2, M3, M8 and M9 over the whole die of the final GDS (`scripts/edge_rules.py`, rules of the ASAP7 design rule manual, Tables 3.12.1 and 3.18.1) |
 | `make picture` | the layout picture of the placed design |
 
 CI runs `.ci/run`, which installs the Debian packages that it needs and runs
 `make ci`. `make ci` runs the function checks (lock, design, bench, coverage,
 mutants on 6 threads) beside synthesis, floorplan and global placement, and
 then, side by side, the checks of the placed design in both modes, the
-floorplan check, the floorplan check on a damaged configuration and
-`signoff run --early` on the placed design. From a clean checkout, with an
+floorplan check, the edge rules on the supply grid's M8 and M9, the
+floorplan check on a damaged configuration, the edge rules' self-test on
+damaged grids and `signoff run --early` on the placed design. From a clean checkout, with an
 empty HOME, `.ci/run` took 21.5 minutes at commit `8fca27c`, 32 minutes at
 commit `aa9502a`, where global placement alone took 8.6 minutes against 5.3,
 25.5 minutes at commit `587f906`, 23.8 minutes at commit `3d7892f`, and
@@ -196,8 +198,9 @@ with no other run on the machine. No check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
 with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5,
-Icarus Verilog, KLayout and Python 3, and Debian's `rumur` for the models. `build/` holds every generated file and is not
-committed.
+Icarus Verilog, KLayout, Python 3 and a Python with the `klayout` module
+(`PYTHON_EXE`, by default `/opt/eda/bin/python3`), and Debian's `rumur` for
+the models. `build/` holds every generated file and is not committed.
 
 ## Layout of the repository
 
