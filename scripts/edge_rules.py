@@ -66,32 +66,39 @@ def place(pair, scale):
     return f"({box.left / scale / 1000:.3f}, {box.bottom / scale / 1000:.3f})"
 
 
+def pairs_of(layer, merged, scale):
+    """Each rule of the layer with the edge pairs that break it"""
+    edges = merged.edges()
+    found = []
+    if layer in FEATURE_LENGTH:
+        limit = FEATURE_LENGTH[layer]
+        found.append((f"L.1 feature length {limit} nm", edges.with_length(0, round(limit * scale), False)))
+    for name, gap, one, other in RULES[layer]:
+        first = in_class(edges, one, scale)
+        second = in_class(edges, other, scale)
+        distance = round(gap * scale)
+        if one == other:
+            pairs = first.space_check(distance, False, db.Metrics.Projection)
+        else:
+            pairs = first.separation_check(second, distance, False, db.Metrics.Projection)
+        found.append((f"{name} {gap} nm", pairs))
+    return found
+
+
 def measure(regions, scale):
     """Breaks of each rule on each layer: {(layer, rule): (count, worst nm, places)}"""
     breaks = {}
     for layer, region in regions.items():
-        merged = region.merged()
-        edges = merged.edges()
-        if layer in FEATURE_LENGTH:
-            limit = FEATURE_LENGTH[layer]
-            short = edges.with_length(0, round(limit * scale), False)
-            worst = min((edge.length() for edge in short.each()), default=None)
-            breaks[(layer, f"L.1 feature length {limit} nm")] = (
-                short.count(), None if worst is None else worst / scale,
-                [f"({min(e.p1.x, e.p2.x) / scale / 1000:.3f}, {min(e.p1.y, e.p2.y) / scale / 1000:.3f})"
-                 for e in list(short.each())[:SHOWN]])
-        for name, gap, one, other in RULES[layer]:
-            first = in_class(edges, one, scale)
-            second = in_class(edges, other, scale)
-            distance = round(gap * scale)
-            if one == other:
-                pairs = first.space_check(distance, False, db.Metrics.Projection)
+        for rule, found in pairs_of(layer, region.merged(), scale):
+            items = list(found.each())
+            if rule.startswith("L.1"):
+                worst = min((edge.length() for edge in items), default=None)
+                places = [f"({min(e.p1.x, e.p2.x) / scale / 1000:.3f}, {min(e.p1.y, e.p2.y) / scale / 1000:.3f})"
+                          for e in items[:SHOWN]]
             else:
-                pairs = first.separation_check(second, distance, False, db.Metrics.Projection)
-            found = list(pairs.each())
-            worst = min((pair.distance() for pair in found), default=None)
-            breaks[(layer, f"{name} {gap} nm")] = (len(found), None if worst is None else worst / scale,
-                                                    [place(pair, scale) for pair in found[:SHOWN]])
+                worst = min((pair.distance() for pair in items), default=None)
+                places = [place(pair, scale) for pair in items[:SHOWN]]
+            breaks[(layer, rule)] = (len(items), None if worst is None else worst / scale, places)
     return breaks
 
 
@@ -113,13 +120,8 @@ def report(breaks, source):
 
 def read_gds(path, top, layers):
     layout = db.Layout()
-    options = db.LoadLayoutOptions()
-    options.layer_map = db.LayerMap()
-    for number, layer in enumerate(layers):
-        options.layer_map.map(db.LayerInfo(GDS_LAYERS[layer], 0), number)
-    options.create_other_layers = False
     try:
-        layout.read(path, options)
+        layout.read(path)
     except RuntimeError as error:
         fail(f"cannot read {path}: {error}")
     cell = layout.cell(top)
@@ -131,7 +133,10 @@ def read_gds(path, top, layers):
         index = layout.find_layer(db.LayerInfo(GDS_LAYERS[layer], 0))
         if index is None:
             fail(f"{path} has no shape on {layer} ({GDS_LAYERS[layer]}/0)")
-        regions[layer] = db.Region(cell.begin_shapes_rec(index))
+        # A region on a layout's layer reads it lazily: copy its shapes, so
+        # that it outlives the layout
+        regions[layer] = db.Region()
+        regions[layer].insert(db.Region(cell.begin_shapes_rec(index)))
     return regions, scale
 
 

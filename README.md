@@ -173,7 +173,7 @@ Known weaknesses of the verification are listed in `doc/verification.rst`.
 | `make power-typical`, `make power-workload`, `make worst-paths` | power and drop at TT beside sign-off's SS; power at SS over the whole workload beside sign-off's full-load window; the ten worst setup and hold paths of each mode and corner |
 | `make release` | `signoff run --release` on both revisions |
 | `make own-checks` | the project's own checks: scan shift, four-state simulation, targets, macro power, edge rules, crossing skew |
-| `make edge-rules` | feature length and the gaps at short edges on M2, M3, M8 and M9 over the whole die of the final GDS (`scripts/edge_rules.py`, rules of the ASAP7 design rule manual, Tables 3.12.1 and 3.18.1) |
+| `make edge-rules` | feature length and the gaps at short edges on M1, M2, M3, M8 and M9 over the whole die of the final GDS (`scripts/edge_rules.py`, rules of the ASAP7 design rule manual, Tables 3.12.1 and 3.18.1) |
 | `make picture` | the layout picture of the placed design |
 
 CI runs `.ci/run`, which installs the Debian packages that it needs and runs
