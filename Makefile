@@ -212,7 +212,8 @@ closure-stage:
 # the technology LEF asks, and the ASAP7 design rule manual wants 25 nm
 # (Table 3.12.1). The signal nets in such gaps are routed again, held off the
 # supply shapes beside them by keep-outs, in a routing round on
-# TIP_RESULTS/5_route.odb; the gaps are then measured again.
+# TIP_RESULTS/5_route.odb, with the router's rounds as short as the ECO's;
+# the gaps are then measured again.
 tip-gaps:
 	$(TIP_FLOW) TIP_ODB=$(abspath $(TIP_RESULTS))/5_route.odb TIP_DEF=$(abspath $(TIP_DIR))/tips.def \
 	  TIP_VIAS=$(abspath $(TIP_DIR))/tip_vias.txt TIP_LEFS=$(abspath $(TIP_DIR))/tip_lefs.txt \
@@ -221,7 +222,8 @@ tip-gaps:
 	  --lef $$(cat $(TIP_DIR)/tip_lefs.txt) --nets $(TIP_DIR)/tip_nets.txt --keepouts $(TIP_DIR)/tip_keepouts.txt
 	@if [ -s $(TIP_DIR)/tip_nets.txt ]; then \
 	  $(TIP_FLOW) ECO_ROUTE_ODB=$(abspath $(TIP_RESULTS))/5_route.odb ECO_NETS=$(abspath $(TIP_DIR))/tip_nets.txt \
-	    ECO_KEEPOUTS=$(abspath $(TIP_DIR))/tip_keepouts.txt RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    ECO_KEEPOUTS=$(abspath $(TIP_DIR))/tip_keepouts.txt ECO_ROUTE_END_ITER=6 ECO_REPAIR_ROUNDS=3 \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_6_tip_route run > $(TIP_DIR)/tip_route.out || exit 1; \
 	  grep -E "^eco_route:" $(TIP_LOGS)/5_6_tip_route.log; \
 	  $(TIP_FLOW) TIP_ODB=$(abspath $(TIP_RESULTS))/5_route.odb TIP_DEF=$(abspath $(TIP_DIR))/tips.def \

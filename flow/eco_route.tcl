@@ -141,10 +141,16 @@ proc new_cell {name} {
   return 0
 }
 
-# Boxes of the new cells, or of every cell of the rerouted nets where the new
-# cells are not named
+# Boxes of the keep-outs, of the new cells, or of every cell of the rerouted
+# nets where neither is given. Around keep-outs only the nets beside them may
+# move, since the round's nets need room there alone.
 set boxes {}
-if {[info exists ::env(ECO_NEW_CELLS)]} {
+if {[llength $keepouts]} {
+  foreach keepout $keepouts {
+    set box [$keepout getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+} elseif {[info exists ::env(ECO_NEW_CELLS)]} {
   foreach inst [$block getInsts] {
     if {[new_cell [$inst getName]]} {
       set box [$inst getBBox]
