@@ -41,7 +41,7 @@ VIEW_SDC_FILES = $(SDC_FILES) constraints/shift_resets.sdc
 
 .PHONY: synth floorplan floorplan-stage place place-built place-stage check-place check-floorplan check-floorplan-fails clean-flow \
         cts cts-stage check-clock-skew check-clock-skew-fails grt grt-stage route route-stage closure closure-stage gds gds-stage \
-        tip-gaps views base-views views-stage timing model cases bench mutants early picture ci ci-function ci-layout ci-fails ci-early
+        views base-views views-stage timing model cases bench mutants early picture ci ci-function ci-layout ci-fails ci-early
 
 # Synthesis
 synth:
@@ -182,8 +182,7 @@ CLOSURE_DIR = $(BUILD)/closure
 LOGS        = $(BUILD)/logs/asap7/porphyry/base
 
 closure: route
-	@flow/scripts/stage.sh closure $(STAMPS) $(STAMPS)/route.sha flow/extract.tcl flow/closure.tcl flow/apply_swaps.tcl flow/eco_route.tcl \
-	  flow/tip_gaps.tcl flow/scripts/tip_gaps.py scripts/edge_rules.py -- \
+	@flow/scripts/stage.sh closure $(STAMPS) $(STAMPS)/route.sha flow/extract.tcl flow/closure.tcl flow/apply_swaps.tcl flow/eco_route.tcl -- \
 	  $(MAKE) --no-print-directory closure-stage
 
 closure-stage:
@@ -204,34 +203,8 @@ closure-stage:
 	  $(ORFS_BACKEND) CLOSURE_SWAPS=$(abspath $(CLOSURE_DIR))/swaps.txt RUN_SCRIPT=$(CURDIR)/flow/apply_swaps.tcl \
 	    RUN_LOG_NAME_STEM=5_5_apply_swaps run > $(CLOSURE_DIR)/swaps.out || exit 1; \
 	  grep -E "^apply_swaps:" $(LOGS)/5_5_apply_swaps.log; fi
-	$(MAKE) --no-print-directory tip-gaps TIP_DIR=$(CLOSURE_DIR) TIP_RESULTS=$(RESULTS) TIP_LOGS=$(LOGS) TIP_FLOW="$(ORFS_BACKEND)"
 	cp $(RESULTS)/5_route.odb $(CLOSURE_DIR)/porphyry.odb
 	cp $(RESULTS)/5_route.sdc $(CLOSURE_DIR)/5_route.sdc
-
-# Tip-to-side gaps on M3: the router keeps a line end 18 nm from a wire, as
-# the technology LEF asks, and the ASAP7 design rule manual wants 25 nm
-# (Table 3.12.1). The signal nets in such gaps are routed again, held off the
-# supply shapes beside them by keep-outs, in a routing round on
-# TIP_RESULTS/5_route.odb, with the router's rounds as short as the ECO's;
-# the gaps are then measured again.
-tip-gaps:
-	$(TIP_FLOW) TIP_ODB=$(abspath $(TIP_RESULTS))/5_route.odb TIP_DEF=$(abspath $(TIP_DIR))/tips.def \
-	  TIP_VIAS=$(abspath $(TIP_DIR))/tip_vias.txt TIP_LEFS=$(abspath $(TIP_DIR))/tip_lefs.txt \
-	  RUN_SCRIPT=$(CURDIR)/flow/tip_gaps.tcl RUN_LOG_NAME_STEM=5_6_tip_gaps run > $(TIP_DIR)/tip_gaps.out
-	$(PYTHON_EXE) flow/scripts/tip_gaps.py --def $(TIP_DIR)/tips.def --vias $(TIP_DIR)/tip_vias.txt \
-	  --lef $$(cat $(TIP_DIR)/tip_lefs.txt) --nets $(TIP_DIR)/tip_nets.txt --keepouts $(TIP_DIR)/tip_keepouts.txt
-	@if [ -s $(TIP_DIR)/tip_nets.txt ]; then \
-	  $(TIP_FLOW) ECO_ROUTE_ODB=$(abspath $(TIP_RESULTS))/5_route.odb ECO_NETS=$(abspath $(TIP_DIR))/tip_nets.txt \
-	    ECO_KEEPOUTS=$(abspath $(TIP_DIR))/tip_keepouts.txt ECO_ROUTE_END_ITER=6 ECO_REPAIR_ROUNDS=3 \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=5_6_tip_route run > $(TIP_DIR)/tip_route.out || exit 1; \
-	  grep -E "^eco_route:" $(TIP_LOGS)/5_6_tip_route.log; \
-	  $(TIP_FLOW) TIP_ODB=$(abspath $(TIP_RESULTS))/5_route.odb TIP_DEF=$(abspath $(TIP_DIR))/tips.def \
-	    TIP_VIAS=$(abspath $(TIP_DIR))/tip_vias.txt TIP_LEFS=$(abspath $(TIP_DIR))/tip_lefs.txt \
-	    RUN_SCRIPT=$(CURDIR)/flow/tip_gaps.tcl RUN_LOG_NAME_STEM=5_6_tip_gaps_after run > $(TIP_DIR)/tip_gaps_after.out; \
-	  $(PYTHON_EXE) flow/scripts/tip_gaps.py --def $(TIP_DIR)/tips.def --vias $(TIP_DIR)/tip_vias.txt \
-	    --lef $$(cat $(TIP_DIR)/tip_lefs.txt) --nets $(TIP_DIR)/tip_nets_after.txt --keepouts $(TIP_DIR)/tip_keepouts_after.txt; \
-	fi
 
 gds: closure
 	@flow/scripts/stage.sh gds $(STAMPS) $(STAMPS)/closure.sha flow/pre_final_report.tcl -- \

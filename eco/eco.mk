@@ -72,8 +72,7 @@ eco-netlist-stage:
 eco-base:
 	@test -f $(BASE_RESULTS)/6_final.odb || { echo "eco: $(BASE_RESULTS)/6_final.odb is missing; run make gds"; exit 1; }
 
-# Routing round on the edited database, then the round that mends the
-# tip-to-side gaps on M3 (tip-gaps)
+# Routing round on the edited database
 # Each round of the router stops after ECO_ROUTE_END_ITER iterations, since
 # markers that it has not mended by then stay through every later iteration
 # (eco-r2); up to ECO_REPAIR_ROUNDS more rounds route the markers' nets again.
@@ -82,7 +81,6 @@ ECO_REPAIR_ROUNDS  ?= 3
 
 eco-route: eco-netlist
 	@flow/scripts/stage.sh eco-route $(ECO_STAMPS) $(ECO_STAMPS)/eco-netlist.sha flow/eco_route.tcl flow/backend.mk \
-	  flow/tip_gaps.tcl flow/scripts/tip_gaps.py scripts/edge_rules.py \
 	  $(BASE_RESULTS)/6_final.sdc "$(NUM_CORES) $(ECO_ROUTE_END_ITER) $(ECO_REPAIR_ROUNDS)" -- \
 	  $(MAKE) --no-print-directory eco-route-stage
 
@@ -94,10 +92,8 @@ eco-route-stage:
 	  ECO_NEW_CELLS='eco_* *_frozen* *freeze_group* *freeze_enable*' \
 	  ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route run > $(ECO_ROUTE_DIR)/eco_route.out
-	@grep -E "^eco_route:" $(ECO_LOGS)/5_eco_route.log
-	$(MAKE) --no-print-directory tip-gaps TIP_DIR=$(ECO_ROUTE_DIR) TIP_RESULTS=$(ECO_RESULTS) TIP_LOGS=$(ECO_LOGS) \
-	  TIP_FLOW="$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE_BACKEND)' DESIGN_CONFIG=$(CURDIR)/flow/backend.mk"
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_ROUTE_DIR)/porphyry.odb
+	@grep -E "^eco_route:" $(ECO_LOGS)/5_eco_route.log
 
 # Final database, netlist and GDS through the flow's own steps
 eco-gds: eco-route

@@ -30,25 +30,6 @@ puts "eco_route: [dict size $reroute] nets to reroute"
 # Take out the fillers
 remove_fillers
 
-# Keep-outs: obstructions that hold the round's wires off some shapes, taken
-# out again once routed. ECO_KEEPOUTS lists them in microns, one a line:
-# layer, then the box.
-set keepouts {}
-if {[info exists ::env(ECO_KEEPOUTS)] && $::env(ECO_KEEPOUTS) ne ""} {
-  set units [$block getDbUnitsPerMicron]
-  set channel [open $::env(ECO_KEEPOUTS)]
-  while {[gets $channel line] >= 0} {
-    if {[llength $line] != 5} { error "eco_route: cannot read keep-out '$line'" }
-    lassign $line name x0 y0 x1 y1
-    set layer [[ord::get_db_tech] findLayer $name]
-    if {$layer eq "NULL"} { error "eco_route: no layer $name" }
-    lappend keepouts [odb::dbObstruction_create $block $layer \
-      [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
-  }
-  close $channel
-  puts "eco_route: [llength $keepouts] keep-outs"
-}
-
 # Drop the old wires of the rerouted nets
 # The global router skips a net that has a wire, so this comes first.
 # A resumed round keeps the wires that its first round laid.
@@ -141,16 +122,10 @@ proc new_cell {name} {
   return 0
 }
 
-# Boxes of the keep-outs, of the new cells, or of every cell of the rerouted
-# nets where neither is given. Around keep-outs only the nets beside them may
-# move, since the round's nets need room there alone.
+# Boxes of the new cells, or of every cell of the rerouted nets where the new
+# cells are not named
 set boxes {}
-if {[llength $keepouts]} {
-  foreach keepout $keepouts {
-    set box [$keepout getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-} elseif {[info exists ::env(ECO_NEW_CELLS)]} {
+if {[info exists ::env(ECO_NEW_CELLS)]} {
   foreach inst [$block getInsts] {
     if {[new_cell [$inst getName]]} {
       set box [$inst getBBox]
@@ -339,10 +314,6 @@ while {1} {
   }
   puts "eco_route: repair round $round: [dict size $active] nets of [llength $markers] markers routed again"
   route_globally $active $boxes
-}
-
-foreach keepout $keepouts {
-  odb::dbObstruction_destroy $keepout
 }
 
 # Fill and connect supplies
