@@ -347,8 +347,8 @@ whole workload, 14,922 cycles           base         28.06 mW    not judged
 whole workload, 14,922 cycles           freeze ECO   28.10 mW    not judged
 ====================================== ============ =========== ==========================
 
-These figures come from runs ``signoff-r10`` and ``eco-r11`` at commit
-``f1d3731`` (the whole workload's from ``make power-workload`` and ``make
+These figures come from runs ``signoff-r11`` and ``eco-r12`` at commit
+``676cc0a`` (the whole workload's from ``make power-workload`` and ``make
 eco-power-workload`` in the same runs). At TT the base draws 41.53 mW at
 full load, with 2.32% and 2.28% of drop. Plan the chip's supply for the
 full-load power. The drop at full load exceeds the 2% limit at the
@@ -378,21 +378,33 @@ project's own behavioural models.
 ============ ======================================== ====================================================
 Revision     Figures from                             State
 ============ ======================================== ====================================================
-base         run ``signoff-r10`` at ``f1d3731``,      ``SIGNOFF OPEN``: every check passes but the
-             in the build folder of the build from    static drop at full load (2.82% on VDD, 2.76% on
-             an empty folder at ``f050924``           VSS at SS, listed). Setup at SS +30.4 ps, hold at
-             (``signoff-r9``), keeping the stages     FF +13.3 ps in both modes. Utilization (55.6%)
-             whose inputs had not changed             and macro power on the all-distinct stream are
-             (figures equal to ``signoff-r9``)        listed misses.
-freeze ECO   run ``eco-r11`` at ``f1d3731``, on the   ``SIGNOFF OPEN``: every check passes but the
+base         run ``signoff-r11`` at ``676cc0a``,      ``SIGNOFF OPEN``: every check passes but the
+             built in a build folder started empty    static drop at full load (2.82% on VDD, 2.76% on
+             with the flow of ``1d88957``, whose      VSS at SS, listed). Setup at SS +30.4 ps, hold at
+             layout files ``676cc0a`` keeps           FF +13.3 ps in both modes. Utilization (55.6%),
+             (figures equal to ``signoff-r9``)        macro power on the all-distinct stream and the
+                                                      edge rules on M1 and M3 are listed misses.
+freeze ECO   run ``eco-r12`` at ``676cc0a``, on the   ``SIGNOFF OPEN``: every check passes but the
              base's routed database of                static drop at full load (2.82% on VDD, 2.76% on
-             ``signoff-r10``                          VSS at SS, listed). Setup at SS +4.3 ps, hold at
+             ``signoff-r11``                          VSS at SS, listed). Setup at SS +4.3 ps, hold at
                                                       FF +6.5 ps in both modes; 149 cells added, none
                                                       moved, the base's ports, pins, outline, clock
                                                       tree and top straps unchanged. Utilization
-                                                      (55.7%) and macro power on the all-distinct
-                                                      stream are listed misses.
+                                                      (55.7%), macro power on the all-distinct
+                                                      stream and the edge rules on M1 and M3 are
+                                                      listed misses.
 ============ ======================================== ====================================================
+
+Sign-off's ``drc`` runs the flow's KLayout deck on 54 of the die's 266
+windows of 10 um, drawn anew by ``--seed``; the deck's other rules were not
+run over the whole die. The own check ``make edge-rules`` measures over the
+whole die of the GDS the feature length of M8 and M9 and the spacing at
+short edges of M1, M2, M3, M8 and M9 (the ASAP7 design rule manual,
+Tables 3.12.1 and 3.18.1), which the deck does not flag where one edge is
+long. M2, M8 and M9 are clean in both revisions. M3 has three gaps of 20
+and 24 nm against 25 nm where a signal wire meets a supply stack's pad, and
+M1 13,346 gaps, nearly all at the router's V1 pads on the cells' pins and
+at the M1 rails; both are open (``runs/edges-r1.rst``).
 
 Neither revision is signed off, since the drop at full load is open, and
 no release was made of this state. Release 1.2 (commit ``b649b79``) is the

@@ -5,12 +5,12 @@ Changes after release 1.2
 -------------------------
 
 These changes are not released. One ``make signoff RECORD=1`` at
-``f1d3731``, in the build folder of the build from an empty folder at
-``f050924`` (``signoff-r9``), keeping the stages whose inputs had not
-changed, ran both revisions through sign-off (runs ``signoff-r10`` and
-``eco-r11``), and both verdicts are ``SIGNOFF OPEN``: every check passes
-but the static drop at full load, which is listed open. The release bars
-allow nothing open, so no release run was made.
+``676cc0a``, in a build folder that was started empty on a newly
+provisioned machine and built with the flow of ``1d88957``, whose layout
+files ``676cc0a`` keeps, ran both revisions through sign-off (runs
+``signoff-r11`` and ``eco-r12``), and both verdicts are ``SIGNOFF OPEN``:
+every check passes but the static drop at full load, which is listed open.
+The release bars allow nothing open, so no release run was made.
 
 1. The register block's access state machine lets a write whose address
    arrives behind a read that a core reset holds off be taken first, so a
@@ -35,14 +35,34 @@ allow nothing open, so no release run was made.
    term above and a buffer among the lanes for each FREEZE group bit.
 6. The interface and specification state twelve more rules of lanes,
    commands, resets and the register block.
+7. Each M8 rail over the rows is drawn over the M8 pads of the supply
+   stacks at its ends (``flow/pdn_straps.tcl``). Where a strap crossed the
+   end of a row, the pad reached 39 nm past the rail's end, and the GDS
+   broke M8.L.1 (40 nm feature length) at 176 edges on the 88 VDD rails
+   that end at x = 12.69 um, west of the first store column. Sign-off's
+   deck reads 54 of the die's 266 windows, and its default draw left those
+   rows out. Release 1.2 has the same 176 short edges: its floorplan,
+   rebuilt at ``b649b79``, breaks the rule at the same places
+   (``runs/edges-r1.rst``).
+8. A new own check, ``make edge-rules``, measures over the whole die of
+   the GDS the feature length of M8 and M9 and the spacing at short edges
+   (tip to side, tip to tip) of the ASAP7 design rule manual on M1, M2,
+   M3, M8 and M9, which the deck does not flag where one of the edges is
+   long. M2, M8 and M9 are clean. M3 has three tip-to-side gaps of 20 and
+   24 nm against 25 nm, where signal wires meet supply stack pads, and M1
+   13,346 gaps at the router's V1 pads on the cells' pins and between the
+   cells' own M1; both are listed open. The same rules on the supply
+   grid's M8 and M9 run in CI on the placed design.
 
 ============ ====================================================================
-Revision     State at ``f1d3731``
+Revision     State at ``676cc0a``
 ============ ====================================================================
-base         ``SIGNOFF OPEN`` (``signoff-r10``): setup at SS +30.4 ps, hold at FF
-             +13.3 ps in both modes; drop at full load 2.82% and 2.76%, open
-freeze ECO   ``SIGNOFF OPEN`` (``eco-r11``): setup at SS +4.3 ps, hold at FF
-             +6.5 ps in both modes; drop at full load 2.82% and 2.76%, open
+base         ``SIGNOFF OPEN`` (``signoff-r11``): setup at SS +30.4 ps, hold at FF
+             +13.3 ps in both modes; drop at full load 2.82% and 2.76%, open;
+             edge rules: 3 gaps on M3 and 13,346 on M1, open
+freeze ECO   ``SIGNOFF OPEN`` (``eco-r12``): setup at SS +4.3 ps, hold at FF
+             +6.5 ps in both modes; drop at full load 2.82% and 2.76%, open;
+             edge rules: 3 gaps on M3 and 13,376 on M1, open
 ============ ====================================================================
 
 Release 1.2

@@ -691,7 +691,7 @@ meets.
 The drop is judged at full load, over the workload's longest stretch in
 which every lane accepts a bin in every cycle. There the block draws
 38.67 mW at SS, and the grid drops 2.82% on VDD and 2.76% on VSS, so it
-misses the 2% limit (sign-off run ``signoff-r10``, as in ``grid-r2``). The worst nodes are the regfiles.
+misses the 2% limit (sign-off runs ``signoff-r10`` and ``signoff-r11``, as in ``grid-r2``). The worst nodes are the regfiles.
 Each is fed by one strap of each net over its width, and that strap carries
 the regfile's current from the spine rows, since the macro has no rows.
 Within M8 and M9 the densest grid (straps at 6.0 um pitch with 1.0 um gaps

@@ -42,3 +42,6 @@ signoff-r9,f050924,base with the mended axi_regs rebuilt from an empty build fol
 eco-r10,f050924,freeze ECO on signoff-r9 in the same make signoff (SIGNOFF FAIL: equiv rtl routing lvs electrical; ir open),8,52029,4.3,0,6.5,0,2 router shorts,23781,55.7,eco-r10.rst
 signoff-r10,f1d3731,base in the make signoff of both revisions (SIGNOFF OPEN; ir at full load open; figures equal to signoff-r9),8,51887,30.4,0,13.3,0,0,23781,55.6,signoff-r10.rst
 eco-r11,f1d3731,freeze ECO on signoff-r10 in the same make signoff (SIGNOFF OPEN; ir at full load open),8,52036,4.3,0,6.5,0,0,23781,55.7,eco-r11.rst
+edges-r1,1d88957,edge rules on the floorplans of b649b79 5ab1a95 and 1d88957 and on the final GDS of signoff-r11 (M8.L.1 176 edges before the change and none after; M3 3 and M1 13346 short-edge gaps open),8,not counted,not run,not run,not run,0,edge rules: M3 3 M1 13346,23781,not counted,edges-r1.rst
+signoff-r11,676cc0a,base with the M8 rails over the stack pads built from an empty build folder on a new machine (SIGNOFF OPEN; ir at full load open; figures equal to signoff-r9; edge rules M3 3 M1 13346 open),8,51887,30.4,0,13.3,0,0,23781,55.6,signoff-r11.rst
+eco-r12,676cc0a,freeze ECO on signoff-r11 in the same make signoff from an empty ECO folder (SIGNOFF OPEN; ir at full load open; figures equal to eco-r11; edge rules M3 3 M1 13376 open),8,52036,4.3,0,6.5,0,0,23781,55.7,eco-r12.rst

@@ -14,28 +14,41 @@ a functional change made on the base's routed database (`eco/`).
 ![Final layout of the base](runs/signoff-r9.png)
 
 The picture shows the final layout of the base (`make picture
-PICTURE=closure`, run `signoff-r9`; the build of `signoff-r10` has the same
-database): the store band of six columns along the north edge, each an
+PICTURE=closure`, run `signoff-r9`; on the build of `signoff-r11` it gives
+the same file byte for byte): the store band of six columns along the north edge, each an
 entry store under a best store, the spine, and the lane band with eight
 regfiles along the south edge, with fill cells in light blue, flops dark
 blue and clock cells orange.
 
 ## Status
 
-The current design, at commit `f1d3731`, is laid out and run through
+The current design, at commit `676cc0a`, is laid out and run through
 sign-off in both revisions by one `make signoff RECORD=1` (runs
-`signoff-r10` and `eco-r11`), in the build folder of the build from an
-empty folder at `f050924` (`signoff-r9`), keeping the stages whose inputs
-had not changed. Both verdicts are **SIGNOFF OPEN**: every check passes
-except the static drop at full load, which misses 2% and is listed in
-`signoff/pending`. The design is
-therefore not signed off, and no release was made of it: `signoff run
+`signoff-r11` and `eco-r12`), in a build folder started empty on a newly
+provisioned machine, whose base stages were built with the flow of
+`1d88957`; `676cc0a` keeps that flow's layout files and changes the own
+edge rules and the documents (`runs/signoff-r11.rst`). Both verdicts are
+**SIGNOFF OPEN**: every sign-off check passes except the static drop at
+full load, which misses 2% and is listed in `signoff/pending`. The design
+is therefore not signed off, and no release was made of it: `signoff run
 --release` allows nothing open, so it was not run.
 
 | Revision | Sign-off | Open | Run | Commit of the figures |
 |---|---|---|---|---|
-| Base | **SIGNOFF OPEN**, 27 checks passed | `ir`: 2.82% on VDD, 2.76% on VSS at SS at full load | `signoff-r10` (repeats `signoff-r9`) | `f1d3731` |
-| Freeze ECO | **SIGNOFF OPEN**, 27 checks passed | `ir`: 2.82% on VDD, 2.76% on VSS at SS at full load | `eco-r11` | `f1d3731` |
+| Base | **SIGNOFF OPEN**, 27 checks passed | `ir`: 2.82% on VDD, 2.76% on VSS at SS at full load | `signoff-r11` (figures equal to `signoff-r9`) | `676cc0a` |
+| Freeze ECO | **SIGNOFF OPEN**, 27 checks passed | `ir`: 2.82% on VDD, 2.76% on VSS at SS at full load | `eco-r12` (figures equal to `eco-r11`) | `676cc0a` |
+
+Since `1d88957` the M8 rails over the rows are drawn over the M8 pads of
+the supply stacks at their ends. Before, the GDS broke M8.L.1 (40 nm
+feature length) at 176 edges of 39 nm on the 88 VDD rails that end west of
+the first store column, in windows that sign-off's deck, which reads 54 of
+the die's 266, left out by default; release 1.2 has the same breaks
+(`runs/edges-r1.rst`). A new own check, `make edge-rules`, measures over
+the whole die of the GDS the feature length of M8 and M9 and the ASAP7
+design rule manual's spacing at short edges on M1, M2, M3, M8 and M9, which
+the deck does not flag where one edge is long (its M8.S.2 and M2.S.2 keep
+only markers that touch no long edge) or sign-off does not judge. M2, M8
+and M9 are clean; three gaps on M3 and 13,346 on M1 are open (below).
 
 This state mends the register block, whose access state machine kept a
 core-side read that a core reset held off and made a write behind it wait
@@ -47,10 +60,10 @@ four-state simulation on the ECO's patched RTL. Release 1.2, at commit
 `b649b79`, is the last released state (`doc/release_notes.rst`); its drop
 was judged over the whole workload.
 
-In both revisions the own checks' targets miss the utilization and the
-macro power misses on the all-distinct stream; both misses are listed in
-`signoff/pending`, so `make signoff` ends with an error after both
-sign-offs. `doc/release_notes.rst` lists every open item.
+In both revisions the own checks' targets miss the utilization, the
+macro power misses on the all-distinct stream and the edge rules find gaps
+on M1 and M3; these misses are listed in `signoff/pending`, so `make
+signoff` ends with an error after both sign-offs. `doc/release_notes.rst` lists every open item.
 
 No script or patch of an earlier ECO or metal change is left that the
 current layout does not use: the closure stage and the freeze ECO in
@@ -59,7 +72,8 @@ current layout does not use: the closure stage and the freeze ECO in
 ![Freeze ECO, new cells marked](runs/eco-r11.png)
 
 The second picture shows the freeze ECO's final layout (`make eco-picture`,
-run `eco-r11`) with its 149 new cells as magenta squares: the register
+run `eco-r11`; on the build of `eco-r12` it gives the same file byte for
+byte) with its 149 new cells as magenta squares: the register
 block's cells in the channel between the third and fourth store columns,
 and, along the top of the lane band, the lanes-active decode, the FREEZE
 group buffers and each lane's compare, flags and gates beside its regfile.
@@ -75,11 +89,12 @@ bump points of `signoff/porphyry_feed.toml`; the whole workload's power is
 `make power-workload` and `make eco-power-workload`. Figures that rest on
 the macros' typical-only views are estimates. The run table is
 `runs/runs.csv`, and each run has a record beside it. The base's figures are
-those of `signoff-r10` at `f1d3731`, byte for byte those of `signoff-r9`
-at `f050924` (`runs/signoff.csv`); the ECO's are those of `eco-r11` at
-`f1d3731` (`runs/signoff_eco.csv`).
+those of `signoff-r11` at `676cc0a`, byte for byte those of `signoff-r9`
+at `f050924` (`runs/signoff.csv`); the ECO's are those of `eco-r12` at
+`676cc0a` (`runs/signoff_eco.csv`); the edge rules' are those of the own
+checks in the same runs (`runs/edges-r1.rst`).
 
-| Target | Specification | Base (`signoff-r10`) | Freeze ECO (`eco-r11`) |
+| Target | Specification | Base (`signoff-r11`) | Freeze ECO (`eco-r12`) |
 |---|---|---|---|
 | Bin throughput | 1 bin per lane per cycle | 1.000 on every lane | 1.000 on every lane |
 | core_clk setup | 1.0 GHz at SS | +30.4 ps (SS), +132.4 (TT), +181.9 (FF) | +4.3 ps (SS), +132.2 (TT), +182.0 (FF) |
@@ -88,7 +103,8 @@ at `f050924` (`runs/signoff.csv`); the ECO's are those of `eco-r11` at
 | Slew, capacitance, fanout | Liberty and SDC limits | clean | clean |
 | Port buffers | every port | clean | clean |
 | Routing | clean | 0 router markers | clean in sign-off; 16 router markers of the clock's non-default spacing on the base's untouched trunks |
-| DRC, LVS, equivalence | clean | clean (DRC beyond the kit's stock markers: 0) | clean; equivalent to the resynthesized patched RTL |
+| DRC, LVS, equivalence | clean | clean (DRC beyond the kit's stock markers: 0, in 54 of 266 windows) | clean; equivalent to the resynthesized patched RTL |
+| Edge rules over the whole die (own check) | the kit's rules | M2, M8, M9 clean; M3: 3 gaps of 20.0 to 24.0 nm against 25 nm; M1: 13,346 gaps: missed, see `signoff/pending` | the same M3 gaps; M1: 13,376 gaps: missed |
 | Frozen base | ports, pins, outline, clock tree, placement, M8 and M9 | | unchanged; 21 new flops on existing clock leaves |
 | Cells added, moved | at most 150, at most 400 | | 149 (21 flops), 0 |
 | Port-register skew | 50 ps core_clk, 100 ps axi_clk | 19.4 ps core_clk at SS | 19.6 ps core_clk at SS |
@@ -111,7 +127,7 @@ at `f050924` (`runs/signoff.csv`); the ECO's are those of `eco-r11` at
 
 ## What is closed and what is open
 
-Closed at `f1d3731`: the specification and interface, the reference model
+Closed at `676cc0a`: the specification and interface, the reference model
 and its vectors, the two Murphi models, the RTL of every unit at 8 lanes
 with the mended register block, the self-checking testbench (12 runs,
 passing on both revisions' RTL, its core reset reads and writes failing on
@@ -119,22 +135,24 @@ the register block of `b649b79`, `runs/core-reset-order.rst`), the
 constraints of both modes, and the flow from synthesis to GDS and hand-off
 views on the designed floorplan, with scan chains stitched, the crossing
 skew matched, a closure stage on the routed database and a power grid fed
-at bumps. Both revisions pass every sign-off check but `ir`: setup and
+at bumps whose M8 and M9 meet the feature length and short-edge rules over
+the whole die. Both revisions pass every sign-off check but `ir`: setup and
 hold in both modes at every corner, slew, routing, DRC, LVS, equivalence,
 gate-level simulation and power at full load; the ECO also passes its
 frozen-base check and its size goals. Both have their hand-off views built
 by `make views`. Of the own checks, scan shift, the four-state simulation
 (on the base's RTL, and on the ECO's patched RTL with `FREEZE` written and
 the frozen group streamed), crossing skew, the SLVT share and the instance
-count pass, on both revisions. The ten worst paths of each mode and corner
-are in `runs/signoff-r9.rst` for the base and in `runs/eco-r11.rst` for the
-ECO.
+count pass, on both revisions, and so do the edge rules on M2, M8 and M9.
+The ten worst paths of each mode and corner
+are in `runs/signoff-r9.rst` for the base (the same in `signoff-r11`) and
+in `runs/eco-r11.rst` for the ECO (the same in `eco-r12`).
 
 Open:
 
 - Static drop at full load misses 2% in both revisions: 2.82% on VDD and
-  2.76% on VSS at SS in the base (`signoff-r10`) and in the ECO
-  (`eco-r11`), worst at the regfiles. No grid within M8 and M9 under the
+  2.76% on VSS at SS in the base (`signoff-r11`) and in the ECO
+  (`eco-r12`), worst at the regfiles. No grid within M8 and M9 under the
   50 um bump array meets it (2.48% and 2.67% at best, `runs/grid-r2.rst`),
   and a grid on the signal layers would break the layer plan
   (`signoff/pending`).
@@ -145,6 +163,18 @@ Open:
   revisions: 6.13 mW a regfile as built and 6.12 mW at best against
   3.0 mW, which the Liberty's 1.345 pJ per clock edge makes unreachable
   (`signoff/pending`, `runs/macro-power.rst`).
+- The edge rules find three tip-to-side gaps on M3 of 20.0, 24.0 and
+  24.0 nm against 25 nm in the base, where signal wires meet supply stack
+  pads (the router keeps the technology LEF's 18 nm), the same three in the
+  ECO; and on M1,
+  13,346 gaps at short edges in the base (13,376 in the ECO), 12,636 of
+  them at the router's V1 pads on the cells' pins and at the M1 rails, the
+  rest between the kit's cells' own M1 (`signoff/pending`,
+  `runs/edges-r1.rst`). A routing round that held the three M3 nets off the
+  pads was tried and stopped, since each of its iterations took
+  6.5 minutes over the whole die.
+- Sign-off's DRC reads 54 of the die's 266 windows; only the edge rules'
+  layers and rules were measured over the whole die.
 - The ECO's sign-off reports `lock` as not applicable, since it runs in
   the patched copy; it includes the same locked limits, and the base's
   sign-off compared the lock.
@@ -193,8 +223,9 @@ minutes (1,141 s) at commit `e74a462`, within the 20 minutes aimed at.
 At commit `84ac302` it took 25.2 minutes, with a full flow run on 8
 threads beside it on the machine, and at commit `f050924` 9.9 minutes
 (595 s) on a newly provisioned machine, beside the detailed routing of a
-full flow run on 8 threads, and at commit `803245a` 10.6 minutes (634 s)
-with no other run on the machine. No check was dropped to shorten it.
+full flow run on 8 threads, at commit `803245a` 10.6 minutes (634 s)
+with no other run on the machine, and at commit `676cc0a` 12.8 minutes
+(768 s), at lowered priority beside the ECO's routing round on 8 threads. No check was dropped to shorten it.
 
 The project needs the installed sign-off tool `signoff`, OpenROAD-flow-scripts
 with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5,
