@@ -38,17 +38,10 @@ is therefore not signed off, and no release was made of it: `signoff run
 | Base | **SIGNOFF OPEN**, 27 checks passed | `ir`: 2.82% on VDD, 2.76% on VSS at SS at full load | `signoff-r11` (figures equal to `signoff-r9`) | `676cc0a` |
 | Freeze ECO | **SIGNOFF OPEN**, 27 checks passed | `ir`: 2.82% on VDD, 2.76% on VSS at SS at full load | `eco-r12` (figures equal to `eco-r11`) | `676cc0a` |
 
-Since `1d88957` the M8 rails over the rows are drawn over the M8 pads of
-the supply stacks at their ends. Before, the GDS broke M8.L.1 (40 nm
-feature length) at 176 edges of 39 nm on the 88 VDD rails that end west of
-the first store column, in windows that sign-off's deck, which reads 54 of
-the die's 266, left out by default; release 1.2 has the same breaks
-(`runs/edges-r1.rst`). A new own check, `make edge-rules`, measures over
-the whole die of the GDS the feature length of M8 and M9 and the ASAP7
-design rule manual's spacing at short edges on M1, M2, M3, M8 and M9, which
-the deck does not flag where one edge is long (its M8.S.2 and M2.S.2 keep
-only markers that touch no long edge) or sign-off does not judge. M2, M8
-and M9 are clean; three gaps on M3 and 13,346 on M1 are open (below).
+Over the whole die, M8 and M9 meet the 40 nm feature length, and M2, M8
+and M9 meet the ASAP7 design rule manual's spacing at short edges (`make
+edge-rules`), which sign-off's deck does not judge where one edge is long.
+M1 and M3 have gaps at short edges, listed under Open.
 
 This state mends the register block, whose access state machine kept a
 core-side read that a core reset held off and made a write behind it wait
@@ -170,9 +163,7 @@ Open:
   13,346 gaps at short edges in the base (13,376 in the ECO), 12,636 of
   them at the router's V1 pads on the cells' pins and at the M1 rails, the
   rest between the kit's cells' own M1 (`signoff/pending`,
-  `runs/edges-r1.rst`). A routing round that held the three M3 nets off the
-  pads was tried and stopped, since each of its iterations took
-  6.5 minutes over the whole die.
+  `runs/edges-r1.rst`).
 - Sign-off's DRC reads 54 of the die's 266 windows; only the edge rules'
   layers and rules were measured over the whole die.
 - The ECO's sign-off reports `lock` as not applicable, since it runs in
